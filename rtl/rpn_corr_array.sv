@@ -151,14 +151,14 @@ module rpn_corr_array
   // BANK SELECT
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      search_re[i] = reading && (search_addr[10:8] == 3'(i));
+      search_re[i] = reading && (search_addr[2:0] == 3'(i));
     end
     for (int i = 0; i < 4; i++) begin
       template_re[i] = (reading || preloading) && (target[2:1] == 2'(i));
     end
   end
 
-  assign search_row   = search_addr[7:0];
+  assign search_row   = search_addr[10:3];
   assign template_row = {target[0], template_addr};
 
   // STAGE FLAGS
@@ -179,7 +179,7 @@ module rpn_corr_array
   end
 
   always_ff @(posedge gclk) begin
-    bank_stage1 <= search_addr[10:8];
+    bank_stage1 <= search_addr[2:0];
     bank_stage2 <= bank_stage1;
   end
 

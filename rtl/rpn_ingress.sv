@@ -138,8 +138,8 @@ module rpn_ingress
   end
 
   // BANK WRITES
-  // Search beat k is word k of the region, and a template packet fills one
-  // half of its target's bank, box beat included.
+  // Search beat k is word k of the region, held in bank k mod 8, and a
+  // template packet fills one half of its target's bank, box beat included.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       search_we   <= 1'b0;
@@ -156,8 +156,8 @@ module rpn_ingress
       write_bank <= {1'b0, beat_target[2:1]};
       write_row  <= {beat_target[0], beat_index[6:0]};
     end else begin
-      write_bank <= beat_index[10:8];
-      write_row  <= beat_index[7:0];
+      write_bank <= beat_index[2:0];
+      write_row  <= beat_index[10:3];
     end
   end
 

@@ -91,3 +91,19 @@ load_ff = 4.0
 figure = "map_cycles_over_plan"
 value = "bench_map_cycles - (28900 + 554880 / bench_pointwise_macs)"
 max = 0
+
+# SIZING
+# P, the MACs of the pointwise branches, is accepted from 12 to 16.
+[[goal]]
+figure = "bench_pointwise_macs"
+min = 12
+max = 16
+
+# OUTLINE
+# 3:2 at 53% starting utilization: the first synthesis gave 7,675 um2 of
+# cells beside 24,598 um2 of macros, a core of 302.24 x 201.42 um in a die of
+# 306.56 x 205.74 um (63,071 um2). The ceiling leaves room for the core to
+# snap to sites and rows, down to about 52.5%.
+[[goal]]
+figure = "die_area_um2"
+max = 63600
