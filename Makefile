@@ -4,7 +4,9 @@ SHELL := /bin/bash
 
 TOP := rpn_head
 BUILD_DIR ?= build/$(TOP)
-THREADS ?= 8
+# Every stage runs at one thread count, since the placer and router repeat
+# exactly only at a fixed count.
+THREADS ?= 12
 PERIOD_PS := 943
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC := constraints/rpn_head_func.sdc

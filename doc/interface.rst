@@ -60,6 +60,8 @@ beat        content
 
 Search packet (``s_axis_tuser[3]`` = 0), target ``t``: beat ``k`` holds position ``k / 4`` of the 21 x 21 region (``y*21 + x``), channel group ``k % 4``; lane ``i`` is channel ``16(k % 4) + i`` as int8.
 
+Beat ``k`` of a search packet is written into search bank ``k % 8`` (instance ``g_search[k % 8]``) at row ``k / 8``, so every search packet writes all eight banks and every correlation reads all eight. This is the only internal layout that the testbench checks, at the macros' pins.
+
 Acceptance rules
 ~~~~~~~~~~~~~~~~
 

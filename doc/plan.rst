@@ -57,8 +57,8 @@ Every bank is single ported. Parameters are never read from a bank in a phase wh
 +----------+---------------+-------------------------------+-----------------------------+--------------------------------+
 | group    | instances     | word address                  | bank and row                | contents                       |
 +==========+===============+===============================+=============================+================================+
-| search   | ``g_search``  | ``a = 4*pos + g`` (beat       | bank ``a[10:8]``, row       | 1,764 words, banks 0 to 5 full,|
-|          | 0 to 7        | number, 0 to 1,763)           | ``a[7:0]``                  | bank 6 holds 228, bank 7 none  |
+| search   | ``g_search``  | ``a = 4*pos + g`` (beat       | bank ``a[2:0]``, row        | 1,764 words, 221 in banks 0 to |
+|          | 0 to 7        | number, 0 to 1,763)           | ``a[10:3]``                 | 3, 220 in banks 4 to 7         |
 +----------+---------------+-------------------------------+-----------------------------+--------------------------------+
 | template | ``g_template``| ``{t, w}``, ``w`` the beat    | bank ``t[2:1]``, row        | words 0 to 99 taps, 100 to 107 |
 |          | 0 to 3        | number (0 to 127)             | ``{t[0], w}``               | requantization, 108 box        |
@@ -70,7 +70,7 @@ Every bank is single ported. Parameters are never read from a bank in a phase wh
 |          | 0 and 1       |                               | 127:64 in 1                 | 120 to 127 biases              |
 +----------+---------------+-------------------------------+-----------------------------+--------------------------------+
 
-- Search. The bank is taken from the high address bits, so a region fills banks 0 to 6 and bank 7 holds no word. Taking it from the low bits instead (bank ``a[2:0]``) would use all eight banks, each group reading only banks ``g`` and ``g + 4``, and halve the buses that the array selects among. That change is open (see Design review, later findings).
+- Search. The bank is taken from the low address bits, so a region is spread over all eight banks, and every search packet writes each of them. A tap step moves the address by 4, so channel group ``g`` reads only banks ``g`` and ``g + 4``, and a correlation reads every bank. The bank was first taken from bits 10:8, which left bank 7 empty (Design review, LR-2).
 - Template. Targets ``t`` and ``t ^ 1`` share a bank. A template packet waits while any search region is loaded or being correlated, so it never meets a correlation on its bank. The requantization words 100 to 107 of a target are read into registers before its correlation starts, while the template banks are idle. The box that frame control keeps is taken from the stream at the last beat when that beat carries ``s_axis_tlast``, and word 108 is not read.
 - Plane. The requantizer writes the words in the group-outer order of the correlation, and the pointwise phase reads them position by position.
 - Weight. The two macros are read and written together as one 128-bit word. The bias words are read into registers during a correlation, while the weight banks are idle, whenever a weight write or a core reset has marked them.

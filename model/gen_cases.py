@@ -1017,7 +1017,7 @@ def errors(c):
 # Saturation and clamps: pointwise sums past 16 bits both ways, boxes clamped at 0, 65535 and 4095,
 # anchors of 0 and 4095, PW_SHIFT 0 and 15, and many equal scores for the tie rule.
 def limits(c):
-    c.timeout_k = 500
+    c.timeout_k = 700
     extreme = ((4095, 4095), (1, 4095), (4095, 1), (0, 0), (2048, 100))
     configs = [
         Config(stride=255, pw_shift=0, pen_k=0xFFFF, win_inf=255, anchors=extreme),

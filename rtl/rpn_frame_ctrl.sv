@@ -23,7 +23,7 @@ module rpn_frame_ctrl
 
   // Pointwise
   output logic        pw_start,
-  input  logic        pw_last_read,
+  input  logic        pw_last_cycle,
   output logic        bias_load,
   input  logic        bias_done,
 
@@ -68,7 +68,7 @@ module rpn_frame_ctrl
   assign pw_phase = pw_start || pw_reading;
 
   assign corr_preload   = frame_ready;
-  assign corr_start     = region_ready && !plane_pending && (!pw_phase || pw_last_read);
+  assign corr_start     = region_ready && !plane_pending && (!pw_phase || pw_last_cycle);
   assign region_release = corr_last_read;
 
   always_ff @(posedge clk) begin
@@ -101,7 +101,7 @@ module rpn_frame_ctrl
         plane_target <= region_target;
       end
       pw_start   <= pw_go;
-      pw_reading <= pw_start || (pw_reading && !pw_last_read);
+      pw_reading <= pw_start || (pw_reading && !pw_last_cycle);
     end
   end
 

@@ -116,7 +116,7 @@ module rpn_head
   logic         weight_rd_en;
   logic [6:0]   weight_rd_addr;
   logic [127:0] weight_rd_data;
-  logic         pw_last_read;
+  logic         pw_last_cycle;
   logic         pw_valid;
   logic [15:0]  pw_value;
   logic [2:0]   pw_j;
@@ -200,7 +200,7 @@ module rpn_head
     .corr_preload_done (corr_preload_done),
     .corr_last_read    (corr_last_read),
     .pw_start          (pw_start),
-    .pw_last_read      (pw_last_read),
+    .pw_last_cycle     (pw_last_cycle),
     .bias_load         (bias_load),
     .bias_done         (bias_done),
     .sorter_free       (sorter_free),
@@ -268,7 +268,7 @@ module rpn_head
     .weight_rd_en   (weight_rd_en),
     .weight_rd_addr (weight_rd_addr),
     .weight_rd_data (weight_rd_data),
-    .last_read      (pw_last_read),
+    .last_cycle     (pw_last_cycle),
     .busy           (),
     .pw_valid       (pw_valid),
     .pw_value       (pw_value),

@@ -2,7 +2,7 @@
 # Every step runs, and the run fails when any step fails.
 set -uo pipefail
 build=${BUILD_DIR:-build/rpn_head}
-threads=${THREADS:-8}
+threads=${THREADS:-12}
 passed=0
 failed=0
 
