@@ -160,14 +160,14 @@ bits        field
 Throughput
 ~~~~~~~~~~
 
-Only the issue of memory reads is serialized. A frame's correlation issues one search and one template read a cycle for 28,900 cycles, and its pointwise phase one plane and one weight read a cycle for 554,880 / P cycles (34,680 at P = 16). The pointwise phase starts in the cycle after the frame's last correlation read, and the next frame's correlation starts in the cycle after the last pointwise read, so a sustained stream gives one map every 63,580 cycles. The next search packet is loaded during the pointwise phase.
+Only the issue of memory reads is serialized. A frame's correlation issues one search and one template read a cycle for 28,900 cycles, and its pointwise phase runs for 554,880 / P cycles (34,680 at P = 16), with one plane and one weight read in each cycle at P = 16 and in three of every four cycles at P = 12. The pointwise phase starts in the cycle after the frame's last correlation read, and the next frame's correlation starts in the cycle after the pointwise phase's last cycle, so a sustained stream gives one map every 28,900 + 554,880 / P cycles (63,580 at P = 16, 75,140 at P = 12). The next search packet is loaded during the pointwise phase.
 
-A correlation starts when its search region is loaded, its requantization entries have been read (about ten cycles after the last search beat), no template packet is writing its template bank and the previous frame's pointwise phase has issued its last read. A pointwise phase starts when its correlation has issued its last read, the sorter has handed the previous frame to the output buffer, the biases are loaded and no weight update holds it (``HOLD``).
+A correlation starts when its search region is loaded, its requantization entries have been read (about ten cycles after the last search beat), no template packet is writing its template bank and the previous frame's pointwise phase has reached its last cycle. A pointwise phase starts when its correlation has issued its last read, the sorter has handed the previous frame to the output buffer, the biases are loaded and no weight update holds it (``HOLD``).
 
 Registers
 ---------
 
-The core registers (``CTRL`` to ``ANCHOR 4``) and weight writes are in the core domain. An access to them is carried to ``clk`` by a four-phase request and acknowledge handshake and completes with ``apb_pready`` a few ``apb_pclk`` cycles after its access phase begins, except for a weight write that waits for the weight memory (see Weights). While ``clk`` is in reset such an access completes with ``apb_pslverr`` = 1 and has no effect. ``ID``, ``STATUS``, reads of the weight window and every unused address are answered by the APB side with no wait state. Reads of unused addresses return 0 and writes to them are ignored, and neither fails. Writes to ``ID``, ``STATUS`` and ``CORE`` are ignored. ``apb_prdata`` is 0 with ``apb_pslverr`` = 1. ``CTRL`` reads ``HOLD`` in bit 1 and 0 in bit 0, and a write with ``COMMIT`` = 0 leaves a pending commit pending. While ``apb_pclk`` is in reset, ``apb_pready`` is low.
+The core registers (``CTRL`` to ``ANCHOR 4``) and weight writes are in the core domain. An access to them is carried to ``clk`` by a four-phase request and acknowledge handshake and completes with ``apb_pready`` a few ``apb_pclk`` cycles after its access phase begins, except for a weight write that waits for the weight memory (see Weights). An access whose access phase falls while the APB side sees the core in reset (``STATUS`` bit 0 reads 1) completes with ``apb_pslverr`` = 1. ``STATUS`` bit 0 follows the core reset through a synchronizer, so it rises and falls up to three ``apb_pclk`` cycles after the core domain enters and leaves reset. An access that opens while ``STATUS`` bit 0 is 1 waits up to four ``apb_pclk`` cycles for it to fall, and completes normally if it does. ``ID``, ``STATUS``, reads of the weight window and every unused address are answered by the APB side with no wait state. Reads of unused addresses return 0 and writes to them are ignored, and neither fails. Writes to ``ID``, ``STATUS`` and ``CORE`` are ignored. ``apb_prdata`` is 0 with ``apb_pslverr`` = 1. ``CTRL`` reads ``HOLD`` in bit 1 and 0 in bit 0, and a write with ``COMMIT`` = 0 leaves a pending commit pending. While ``apb_pclk`` is in reset, ``apb_pready`` is low.
 
 Intermediate values of every formula above are exact: the hardware carries enough bits that nothing wraps.
 
@@ -191,7 +191,7 @@ The anchors reset to (1792, 576), (1408, 704), (1024, 1024), (704, 1408) and (57
 
 Configuration. Writes to ``STRIDE``, ``PW_SHIFT``, ``PEN_K``, ``WIN_INF`` and the anchors change the staged set, which reads back at once. A write of ``CTRL`` with ``COMMIT`` = 1 marks a commit pending, and the staged set becomes the active set at the start of the next pointwise phase, which clears the pending bit. ``HOLD`` = 1 holds the start of every pointwise phase; a write with ``HOLD`` = 0 releases it. Software opens an update with ``HOLD`` = 1 and closes it with one write of ``COMMIT`` = 1, ``HOLD`` = 0.
 
-Weights. The weight memory is 128 words of 128 bits: words 0 to 119 hold ``W``, word ``4o + g`` with lane ``i`` (bits ``8i+7:8i``) holding ``W[o][16g + i]``; words 120 to 127 hold the biases, word ``120 + j`` with the 32-bit field ``n`` holding ``B[4j + n]`` in bits 19:0 (bits 31:20 are ignored; ``B[30]`` and ``B[31]`` are unused). A write of lane ``q`` stores 32 bits in a staging word; a write of lane 3 writes the staging word to word ``w`` of the memory. Software writes lanes 0 to 3 of a word in order. The memory write waits while a pointwise phase or the bias load reads the memory, so a weight write issued during a pointwise phase completes after it. Weights are not cleared by either reset, and their contents at power-up are undefined, so software loads them before the first frame. The staging word is cleared by the core reset. Reads of the weight window return 0. A weight write also marks the biases for reload before the next pointwise phase.
+Weights. The weight memory is 128 words of 128 bits: words 0 to 119 hold ``W``, word ``4o + g`` with lane ``i`` (bits ``8i+7:8i``) holding ``W[o][16g + i]``; words 120 to 127 hold the biases, word ``120 + j`` with the 32-bit field ``n`` holding ``B[4j + n]`` in bits 19:0 (bits 31:20 are ignored; ``B[30]`` and ``B[31]`` are unused). A write of lane ``q`` stores 32 bits in a staging word; a write of lane 3 writes the staging word to word ``w`` of the memory. Software writes lanes 0 to 3 of a word in order. A lane 3 write writes the memory only if lanes 0, 1 and 2 have each been written since the last lane 3 write and the last core reset; otherwise it completes with ``apb_pslverr`` = 1 and writes nothing. Either way the next word starts with no lane written. The memory write waits while a pointwise phase or the bias load reads the memory, so a weight write issued during a pointwise phase completes after it. Weights are not cleared by either reset, and their contents at power-up are undefined, so software loads them before the first frame. The staging word is cleared by the core reset. Reads of the weight window return 0. A weight write also marks the biases for reload before the next pointwise phase.
 
 Resets
 ------
@@ -211,7 +211,7 @@ reset            minimum length     what it clears
 
 The core reset's length covers its synchronizer, the clock gates' latches, and the time for the APB side to see the core reset and withdraw a request (up to three ``apb_pclk`` cycles through a synchronizer, then three ``clk`` cycles back, about 38 ``clk`` cycles in all), so no request from before the reset is seen after it.
 
-Access in flight. The core captures the address and data of a request in the cycle in which it first sees it, at most three ``clk`` cycles after it rose, and the APB side holds them for at least one ``apb_pclk`` period. A core access that has reached its access phase before an APB reset is therefore done whole, and one that has not is not done at all. An access that meets a core reset either completed before it, or completes with ``apb_pslverr`` = 1 and has no effect.
+Access in flight. The core captures the address and data of a request in the cycle in which it first sees it, at most three ``clk`` cycles after it rose, and the APB side holds them for at least one ``apb_pclk`` period. A core access that has reached its access phase before an APB reset is therefore done whole, and one that has not is not done at all. An access that meets a core reset either completed before it, or completes with ``apb_pslverr`` = 1. A core register access that fails so has no effect. A lane 3 weight write that fails so may already have written its word, which then holds the old or the new value, so software writes the word again. A weight write that waits for the memory when an APB reset withdraws its request is still written but not acknowledged, and the first core access after the APB reset waits for it, up to 554,880 / P + 1 ``clk`` cycles.
 
 A domain stays in reset for two of its clock edges after its reset port rises, so the NPU and the APB master start their first transfer after those edges. An APB access whose setup phase falls before them is not answered.
 
@@ -227,14 +227,19 @@ template during a correlation                    held at its header beat until t
                                                  read
 template for ``t`` while a frame of ``t`` waits  held until that frame has been correlated; the frame uses the old
                                                  template, later frames the new one
-re-acquisition of ``t`` with a frame of ``t``    the new box and count apply at once; the frame in flight still sends
-in its pointwise phase                           its proposals, and its box write-back is dropped
+re-acquisition of ``t`` with a frame of ``t``    the new box and count apply to the next frame of ``t``; the frame in
+in its pointwise phase                           flight uses the box taken at its pointwise start for all its anchors,
+                                                 sends its proposals, and its box write-back is dropped
 search packet while a region waits or is being   held at its header beat
 correlated
 search for a target with no valid template       accepted and discarded, drop count + 1
 weight write during a pointwise phase            waits for the phase's last read, then completes; the phase uses the
                                                  old weights and biases whole
 ``COMMIT`` during a pointwise phase              takes effect at the next pointwise start
+``COMMIT`` in the cycle of a pointwise start     the start takes the set of an earlier commit, if one was pending, and
+                                                 this commit stays pending for the next start
+weight write after a correlation's last read     completes, and the biases are reloaded before the pointwise start,
+while the pointwise start waits                  which waits for them
 weight update (``HOLD`` to ``COMMIT``) during a  the pointwise start waits for the commit and for the biases to be
 correlation                                      reloaded; the frame uses the new weights and biases whole
 ``m_axis_tready`` low for a long time            the output buffer holds the frame; the next frame's proposals wait

@@ -23,6 +23,8 @@ The correlation runs with the channel group as the outer loop, then the 289 outp
 
 The pointwise phase reads, for each position, weight words 0 to 119 in order with the plane word of the same channel group, so four cycles give one output channel and 120 cycles give the 30 channels of a position. The decoder works on one position's five anchors while the next position is computed, which leaves it 24 cycles an anchor.
 
+The MACs see the two word streams as byte streams, 1,920 bytes a position, and take P bytes of each a cycle. The adder tree sums them in quads of four lanes and splits the quads where an output channel ends inside a cycle, so the datapath serves any P that is a multiple of four, 12 or 16. At P = 16 a channel is exactly one group of four words and nothing is split. At P = 12 three words are read in every four cycles, the previous word of each stream is held, and a 12-byte select of the held and the arriving word is registered ahead of the multipliers. A channel then ends at lane 3, 7 or 11. After lane 3 or 7 the next channel starts in the same cycle with its bias, and after lane 11 it starts in the next cycle. The phase ends one cycle after its last read. P stays at 16: the full synthesis gave 59,675 cells at P = 16 and 59,841 at P = 12, with 75,140 cycles a map at P = 12 (run r12).
+
 Each frame carries its target number and acquisition count down the pipeline with its data, so the tail of one frame never takes the next frame's target. The clock gates follow each unit's own busy state (valid data in its pipeline, a non-empty sorter, a pending proposal beat), never the phase.
 
 Frame schedule
@@ -73,7 +75,7 @@ Every bank is single ported. Parameters are never read from a bank in a phase wh
 - Search. The bank is taken from the low address bits, so a region is spread over all eight banks, and every search packet writes each of them. A tap step moves the address by 4, so channel group ``g`` reads only banks ``g`` and ``g + 4``, and a correlation reads every bank. The bank was first taken from bits 10:8, which left bank 7 empty (Design review, LR-2).
 - Template. Targets ``t`` and ``t ^ 1`` share a bank. A template packet waits while any search region is loaded or being correlated, so it never meets a correlation on its bank. The requantization words 100 to 107 of a target are read into registers before its correlation starts, while the template banks are idle. The box that frame control keeps is taken from the stream at the last beat when that beat carries ``s_axis_tlast``, and word 108 is not read.
 - Plane. The requantizer writes the words in the group-outer order of the correlation, and the pointwise phase reads them position by position.
-- Weight. The two macros are read and written together as one 128-bit word. The bias words are read into registers during a correlation, while the weight banks are idle, whenever a weight write or a core reset has marked them.
+- Weight. The two macros are read and written together as one 128-bit word. The bias words are read into registers whenever a weight write or a core reset has marked them and no pointwise phase or weight write uses the banks, which is during a correlation or while a pointwise start waits.
 
 The shipped models do not serve (one ORs writes into the old word, the other is an empty stub), so simulation uses the project's own models of both macros with the kit's pin names. Neither macro has a write mask, which is why a weight word is collected in a staging register and written whole.
 
@@ -102,7 +104,7 @@ both ports   10 ns     shift     pulsed in phase by the tester, ``scan_en`` = 1 
 
 Setup uncertainty is 30 ps on ``clk`` and in ``shift`` and 250 ps on ``apb_pclk``, and hold uncertainty 8 ps on both. In ``func`` each direction between the two clocks is bounded by a maximum delay of one period of the capturing clock, with clock latency ignored, and has no hold check. They are the request, acknowledge and status bits into ``rpn_sync`` instances and the buses that the handshake holds stable while they are sampled.
 
-The handshake is four-phase. The APB side latches address, data and direction, raises the request and holds all of them until the acknowledge returns. The core sees the request at most three ``clk`` cycles after it rose (two synchronizer stages and the sampling edge), captures the address and data in that cycle and acknowledges once the access is done. The memory write of a weight word waits for the last read of a pointwise phase or bias load in progress, so that one access can be stretched by up to 34,680 cycles. A toggle handshake was not used because it makes a spurious request when one side resets with a toggle in flight.
+The handshake is four-phase. The APB side latches address, data and direction, raises the request and holds all of them until the acknowledge returns. The core sees the request at most three ``clk`` cycles after it rose (two synchronizer stages and the sampling edge), captures the address and data in that cycle and acknowledges once the access is done. The memory write of a weight word waits for the last read of a pointwise phase or bias load in progress, so that one access can be stretched by up to 554,880 / P + 1 cycles (34,681 at P = 16). A toggle handshake was not used because it makes a spurious request when one side resets with a toggle in flight.
 
 The configuration registers are in the core domain as a staged set, which software writes and reads back, and an active set, which frames use. The APB side holds only the bus interface and the handshake, so an APB reset alone never changes what the core uses, and readback shows what the core holds.
 
@@ -117,7 +119,7 @@ A core reset alone does the following.
 - ``s_axis_tready`` and ``m_axis_tvalid`` stay low, and an access to a core register completes with ``apb_pslverr`` = 1 while ``STATUS`` reads the core as in reset.
 - The memories keep their contents. Weights survive and the biases are reloaded before the next pointwise phase. Every template is marked not valid, so search packets are dropped until templates arrive again.
 
-An APB reset alone clears the APB side of the handshake and the access in progress, and holds ``apb_pready`` low. The core keeps processing frames with its staged and active sets unchanged. An access that has reached the core is done whole, and one that has not is not done at all, because the core captures the address and data in the first cycle in which it sees the request and the APB side holds them for at least one ``apb_pclk`` period.
+An APB reset alone clears the APB side of the handshake and the access in progress, and holds ``apb_pready`` low. The core keeps processing frames with its staged and active sets unchanged. An access that has reached the core is done whole, and one that has not is not done at all, because the core captures the address and data in the first cycle in which it sees the request and the APB side holds them for at least one ``apb_pclk`` period. A weight write that waits for the memory when an APB reset withdraws its request is still written, but not acknowledged, so that its acknowledge cannot answer the next request. The next request is taken once that write is done. From a random state at power-up an APB reset alone can leave one arbitrary core access done, so both resets are applied together there.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -280,6 +280,7 @@ class RpnHead:
         self.memory = list(weight_memory) if weight_memory else [0] * WEIGHT_WORDS
         self.templates = [[0] * (TEMPLATE_BEATS - 1) for _ in range(8)]
         self.staging = [0] * 4
+        self.lanes_written = set()
         self.in_reset = False
         self.epoch = 0
         self.pslverr = 0
@@ -302,6 +303,7 @@ class RpnHead:
         self.hold = False
         self.drop_count = 0
         self.staging = [0] * 4
+        self.lanes_written = set()
         self.frames = deque()
         self.open_packet = None
         self.biases = [0] * OUTPUT_CHANNELS
@@ -328,9 +330,16 @@ class RpnHead:
         if addr >= WEIGHT:
             word, lane = (addr - WEIGHT) >> 4, (addr >> 2) & 3
             self.staging[lane] = data
-            if lane == 3:
-                self.memory[word] = join_lanes(self.staging, 32)
-                self.bias_reload = True
+            if lane < 3:
+                self.lanes_written.add(lane)
+                return 0
+            complete = len(self.lanes_written) == 3
+            self.lanes_written = set()
+            if not complete:
+                self.pslverr = 1
+                return 1
+            self.memory[word] = join_lanes(self.staging, 32)
+            self.bias_reload = True
             return 0
 
         # configuration

@@ -46,6 +46,7 @@ module rpn_apb_regs
   logic        ack;                // core domain
   logic        ack_seen;
   logic [31:0] read_hold;          // core domain, held while ack is high
+  logic        write_error;        // core domain, held while ack is high
 
   logic        req;
   logic        waiting;
@@ -136,6 +137,7 @@ module rpn_apb_regs
         req     <= 1'b0;
         waiting <= 1'b0;
         ready_q <= 1'b1;
+        error_q <= bus_write && write_error;
         rdata_q <= bus_write ? 32'd0 : read_hold;
       end else if (core_reset_seen && (req || (patience == 3'd0))) begin
         req     <= 1'b0;
@@ -176,6 +178,8 @@ module rpn_apb_regs
   logic [31:0] cap_data;
   logic        commit_pending;
   logic [2:0][31:0] staging;
+  logic [2:0]  lane_written;       // staging lanes written since the last lane 3 or core reset
+  logic        lane_3;
 
   logic [7:0]  staged_stride;
   logic [3:0]  staged_pw_shift;
@@ -220,7 +224,11 @@ module rpn_apb_regs
     end
   end
 
-  assign weight_req  = active && cap_write && cap_addr[9] && (cap_addr[1:0] == 2'd3);
+  // A lane 3 write goes to the memory only when lanes 0 to 2 of the word have
+  // been written since the last lane 3 and the last core reset. Otherwise it
+  // fails, so that a core reset between the lanes never writes a part word.
+  assign lane_3      = active && cap_write && cap_addr[9] && (cap_addr[1:0] == 2'd3);
+  assign weight_req  = lane_3 && (&lane_written);
   assign weight_addr = cap_addr[8:2];
   assign weight_data = {cap_data, staging[2], staging[1], staging[0]};
   assign done        = active && !(weight_req && !weight_grant);
@@ -245,7 +253,8 @@ module rpn_apb_regs
 
   always_ff @(posedge clk) begin
     if (done) begin
-      ack <= req_seen && !withdrawn;
+      ack         <= req_seen && !withdrawn;
+      write_error <= lane_3 && !(&lane_written);
     end else if (!req_seen) begin
       ack <= 1'b0;
     end
@@ -254,12 +263,17 @@ module rpn_apb_regs
   // WEIGHT STAGING
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      staging <= '0;
+      staging      <= '0;
+      lane_written <= '0;
     end else begin
       for (int q = 0; q < 3; q++) begin
         if (write_now && cap_addr[9] && (cap_addr[1:0] == 2'(q))) begin
-          staging[q] <= cap_data;
+          staging[q]      <= cap_data;
+          lane_written[q] <= 1'b1;
         end
+      end
+      if (done && lane_3) begin
+        lane_written <= '0;
       end
     end
   end

@@ -57,9 +57,9 @@ reason = "held by the APB side from the request until the acknowledge; the core 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.read_hold"]
-to = ["u_apb.rdata_q"]
-reason = "held by the core from before the acknowledge until the request falls; the APB side captures it when it sees the synchronized acknowledge"
+from = ["u_apb.read_hold", "u_apb.write_error"]
+to = ["u_apb.rdata_q", "u_apb.error_q"]
+reason = "held by the core from before the acknowledge until the request falls; the APB side captures them when it sees the synchronized acknowledge"
 
 # POWER
 # Bump sites one VDD and one VSS every 50 um each way, 16 um pads, as the integration notes state.
