@@ -129,8 +129,9 @@ for {set i 0} {$i < $chain_count} {incr i} {
     if {![string match {*.stage\\\[0\\\]*} [[lindex $chain $k] getName]]} break
   }
   if {$k != $last} {
+    set keep [lindex $chain $k]
     set chain [lreplace $chain $k $k [lindex $chain $last]]
-    set chain [lreplace $chain end end [lindex $chain $k]]
+    set chain [lreplace $chain end end $keep]
   }
   if {[string match {*.stage\\\[0\\\]*} [[lindex $chain end] getName]]} {
     error "chain $i can only end on a synchronizer's first stage"
