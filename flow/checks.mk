@@ -20,6 +20,7 @@ CLOCK_DB ?= $(call latest,8 9 10 11 12 13 14)
 SCAN_DB ?= $(call latest,6 7 8 9 10 11 12 13 14)
 CLOCK_SPEF_SS ?=
 CLOCK_SPEF_FF ?=
+CLOCK_SOURCE ?=
 PLACED_DB ?= $(B)/7_place.odb
 STITCHED_DB ?= $(B)/6_scan_stitch.odb
 FLOORPLAN_DB ?= $(B)/2_floorplan.odb
@@ -53,7 +54,8 @@ clock-report:
 	  wait $$ss || tail -3 $(CHECKS)/clock/SS.log; wait $$ff || tail -3 $(CHECKS)/clock/FF.log; \
 	  status=0; \
 	  $(PYTHON) scripts/clock_summary.py $(CHECKS)/clock/SS.tsv $(CHECKS)/clock/FF.tsv \
-	    --stage $(notdir $(CLOCK_DB)) --text $(CHECKS)/clock/clock_report.txt \
+	    --stage $(notdir $(CLOCK_DB)) $(if $(CLOCK_SOURCE),--source "$(CLOCK_SOURCE)") \
+	    --text $(CHECKS)/clock/clock_report.txt \
 	    --json $(CHECKS)/clock/clock_report.json || status=$$?; \
 	  echo "clock report $$((SECONDS - start)) s"; exit $$status
 

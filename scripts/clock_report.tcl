@@ -159,8 +159,9 @@ dict for {class pins} $classes {
 # CELL MIX
 # Cells are the instances with signal pins, so macros, taps, fillers and
 # decaps stay out. Hold cells are the buffers that hold repair inserts
-# (named holdN) and every HB delay cell, which only hold repair and the
-# SRAM input hold cells use because the flow bars them elsewhere.
+# (named holdN) and every HB delay cell, which only hold repair, the SRAM
+# input hold cells and the scan input delays use, because the flow bars
+# them elsewhere.
 proc is_logic_cell {master} {
   if {[$master isBlock]} {
     return 0
@@ -181,6 +182,7 @@ set hold_count 0
 set hold_area 0.0
 set hold_by_name 0
 set hold_by_master 0
+set hold_at_scan_in 0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -204,11 +206,13 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + $area}]
     incr hold_by_name $named
     incr hold_by_master $delay_cell
+    incr hold_at_scan_in [string match scan_in_delay_* [$inst getName]]
   }
 }
 puts $report [format "cells\t%d\t%.2f" $cell_count $cell_area]
 puts $report [format "slvt\t%d\t%.2f" $slvt_count $slvt_area]
-puts $report [format "hold\t%d\t%.2f\t%d\t%d" $hold_count $hold_area $hold_by_name $hold_by_master]
+puts $report [format "hold\t%d\t%.2f\t%d\t%d\t%d" $hold_count $hold_area $hold_by_name $hold_by_master \
+  $hold_at_scan_in]
 
 # UTILIZATION
 # Standard cells and macros over the core, as the floorplan sizes the core.
