@@ -183,8 +183,12 @@ module rpn_head_tb;
   wire core_near_reset = !rst_n || (core_history[5:0] != 6'h3F);
   wire apb_in_reset = !apb_history[2] && !apb_history[1];
 
+  longint core_reset_edges = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (!rst_n)
+      core_reset_edges <= core_reset_edges + 1;
     core_history <= {core_history[6:0], rst_n};
     if (core_in_reset)
       core_checks <= 1'b1;
@@ -242,6 +246,8 @@ module rpn_head_tb;
           if (verbose)
             $display("clk cycle %0d: header of packet %0d taken, tuser %h", cycle, packet_now, s_axis_tuser);
         end
+        if (!packet_user[packet_now][3])
+          note_search_beat(packet_now, beat_now);
         packet_accepted[packet_now]++;
         if (beat_now + 1 == packet_count[packet_now]) begin
           packet_now++;
@@ -442,6 +448,148 @@ module rpn_head_tb;
         m_axis_tready <= ready_left != 0;
       end
     endcase
+  end
+
+  // SEARCH BANKS
+  // Search word a, beat a of a search packet, is held in bank a[2:0] at row a[10:3], so every
+  // packet writes all eight banks and every correlation reads all eight. The banks are found by
+  // their instance paths in the macro model's trace, which read alike in the RTL and in the flat
+  // netlists. The trace is sampled at the falling edge, after the macros' rising-edge accesses.
+  localparam int SEARCH_BEATS = 1764;
+  localparam int CORR_READS   = 28900;
+
+  int          search_trace [8];
+  logic        search_traced = 1'b0;
+  int unsigned search_rows [8];
+  int unsigned search_reads [8];
+  int unsigned search_writes_before [8];
+  int unsigned search_reads_seen [8];
+  int unsigned burst_reads [8];
+  longint      burst_length = 0;
+  logic        burst_cut = 1'b0;
+  longint      packet_reset_edges [PACKETS];
+  longint      snapshot_cycle = -1;
+  longint      region_check_cycle = -1;
+  int unsigned region_packet = 0;
+  int unsigned regions_checked = 0;
+  int unsigned correlations_checked = 0;
+
+  function automatic int bank_of_path(input string path);
+    for (int i = 0; i + 10 < path.len(); i++)
+      if (path.substr(i, i + 8) == "g_search[" && path.substr(i + 10, i + 10) == "]")
+        return path.getc(i + 9) - "0";
+    return -1;
+  endfunction
+
+  initial begin
+    int bank;
+    #1;
+    for (int b = 0; b < 8; b++) begin
+      search_trace[b] = -1;
+      search_rows[b] = 0;
+      search_reads[b] = 0;
+      burst_reads[b] = 0;
+    end
+    for (int i = 0; i < fakeram_256x128_trace::enrolled && i < fakeram_256x128_trace::INSTANCES; i++) begin
+      bank = bank_of_path(fakeram_256x128_trace::path[i]);
+      if (bank >= 0 && bank < 8)
+        search_trace[bank] = i;
+    end
+    for (int b = 0; b < 8; b++)
+      if (search_trace[b] < 0) begin
+        $display("BENCH FAIL: no trace of search bank %0d among %0d macro instances", b, fakeram_256x128_trace::enrolled);
+        $finish;
+      end
+    for (int a = 0; a < SEARCH_BEATS; a++)
+      search_rows[a % 8]++;
+    for (int g = 0; g < 4; g++)
+      for (int oy = 0; oy < 17; oy++)
+        for (int ox = 0; ox < 17; ox++)
+          for (int k = 0; k < 25; k++)
+            search_reads[(4 * ((oy + k / 5) * 21 + ox + k % 5) + g) % 8]++;
+    search_traced = 1'b1;
+  end
+
+  // Called at the edge that accepts a search beat. The header's write reaches its bank at the
+  // next edge, and so does the last beat's, before a following header can be written.
+  function automatic void note_search_beat(input int unsigned packet, input int unsigned beat);
+    if (beat == 0) begin
+      packet_reset_edges[packet] = core_reset_edges;
+      snapshot_cycle = cycle + 1;
+    end
+    else if (beat + 1 == SEARCH_BEATS && packet_count[packet] == SEARCH_BEATS
+             && packet_reset_edges[packet] == core_reset_edges && core_checks) begin
+      region_check_cycle = cycle + 2;
+      region_packet = packet;
+    end
+  endfunction
+
+  task automatic check_region(input int unsigned packet);
+    int unsigned written;
+    logic [127:0] held;
+    for (int b = 0; b < 8; b++) begin
+      written = fakeram_256x128_trace::writes[search_trace[b]] - search_writes_before[b];
+      if (written != search_rows[b])
+        fail($sformatf("search packet %0d wrote search bank %0d %0d times, %0d expected", packet, b, written, search_rows[b]));
+    end
+    for (int a = 0; a < SEARCH_BEATS; a++) begin
+      held = fakeram_256x128_trace::words[search_trace[a % 8]][a / 8];
+      if (held !== pool[packet_base[packet] + a]) begin
+        fail($sformatf("search packet %0d: bank %0d row %0d holds %032h, beat %0d was %032h", packet, a % 8, a / 8,
+                       held, a, pool[packet_base[packet] + a]));
+        break;
+      end
+    end
+    regions_checked++;
+  endtask
+
+  task automatic check_correlation();
+    for (int b = 0; b < 8; b++)
+      if (burst_reads[b] != search_reads[b])
+        fail($sformatf("a correlation read search bank %0d %0d times, %0d expected (%0d reads in all)", b,
+                       burst_reads[b], search_reads[b], burst_length));
+    correlations_checked++;
+  endtask
+
+  always @(negedge clk) begin
+    int unsigned step_reads;
+    int unsigned count;
+    if (search_traced) begin
+      // A header may be taken in the cycle after the last beat of the region before it.
+      if (cycle == region_check_cycle)
+        check_region(region_packet);
+      if (cycle == snapshot_cycle)
+        for (int b = 0; b < 8; b++)
+          search_writes_before[b] = fakeram_256x128_trace::writes[search_trace[b]];
+
+      // A correlation reads one search word a cycle without a gap. Bursts that meet a reset
+      // are not judged.
+      step_reads = 0;
+      for (int b = 0; b < 8; b++) begin
+        count = fakeram_256x128_trace::reads[search_trace[b]] - search_reads_seen[b];
+        search_reads_seen[b] = fakeram_256x128_trace::reads[search_trace[b]];
+        burst_reads[b] += count;
+        step_reads += count;
+      end
+      if (!core_checks || core_near_reset)
+        burst_cut = 1'b1;
+      else if (step_reads > 1)
+        fail($sformatf("%0d search banks read in one cycle", step_reads));
+      if (step_reads != 0)
+        burst_length++;
+      else if (burst_length != 0) begin
+        if (!burst_cut && burst_length != CORR_READS)
+          fail($sformatf("a correlation read %0d search words, %0d expected", burst_length, CORR_READS));
+        else if (!burst_cut)
+          check_correlation();
+        burst_length = 0;
+        burst_cut = 1'b0;
+        for (int b = 0; b < 8; b++)
+          burst_reads[b] = 0;
+      end
+      else
+        burst_cut = 1'b0;
+    end
   end
 
   // APB MONITOR
@@ -809,6 +957,10 @@ module rpn_head_tb;
     for (int group = 0; group < GROUPS; group++)
       if (alive[group] == 0)
         fail($sformatf("no expected outcome left in group %0d", group));
+    if (frames_done != 0 && (regions_checked == 0 || correlations_checked == 0))
+      fail($sformatf("%0d proposal packets, but %0d search regions and %0d correlations checked in the banks",
+                     frames_done, regions_checked, correlations_checked));
+    $display("search banks: %0d regions and %0d correlations checked", regions_checked, correlations_checked);
     if (errors == 0) begin
       $display("%s: %0d proposal packets, %0d packets sent, %0d clk cycles", test_name, frames_done, packets_queued, cycle);
       $display("BENCH PASS");
