@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -22,7 +23,7 @@ END, SEND, WAIT_SENT, WAIT_BEATS_IN, WAIT_FRAMES, WAIT_BEATS, WAIT_CLK, WAIT_PCL
 WRITE, READ, READ_EITHER, READ_COND, POLL, WEIGHTS, SET_GAPS, SET_READY = range(8, 16)
 STALL, CORE_ASSERT, CORE_RELEASE, APB_RESET, BOTH_ASSERT, BOTH_RELEASE = range(16, 22)
 WRITE_ARESET, WRITE_CRESET, PIN, MAP, RANDOM_WAIT, CHECK_HELD, BACKGROUND, CHECK_TAKEN = range(22, 30)
-CHECK_PROMPT, CHECK_OPTION, MEASURE_WRITE, USER_ALL = range(31, 35)
+CHECK_PROMPT, CHECK_OPTION, MEASURE_WRITE, USER_ALL, CHECK_RACE = range(31, 36)
 HEADER = 0xFE
 SCRIPT_MAGIC = 0x52504E54
 
@@ -113,9 +114,42 @@ def noisy_template_packet(template, index):
     return words
 
 
+# DESIGNED FRAME
+# A one-tap template with unit requantization copies search channel 0 into the plane, and only
+# the foreground weights read that channel. Positions 0 and 1 hold the ten best anchors, in falling
+# order within each position, and every later anchor scores 128, below all of them. Every anchor
+# and the box are 100 x 6, so the penalty is 1 and each height has its leading one at bit 2. All
+# biases are 5, which moves no score and no size, but a bias word read in place of a weight word
+# still changes the sums of position 0.
+DESIGNED_GAINS = (64, 52, 39, 26, 13)
+DESIGNED_BOX = (32768, 32768, 100, 6)
+DESIGNED_CONFIG = Config(stride=8, pw_shift=0, pen_k=16, win_inf=0, anchors=((100, 6),) * 5)
+DESIGNED_LEVEL = 10
+
+
+def designed_weights():
+    weights = [[0] * rm.CHANNELS for _ in range(rm.OUTPUT_CHANNELS)]
+    for a, gain in enumerate(DESIGNED_GAINS):
+        weights[6 * a + 1][0] = gain
+    return weights, [5] * rm.OUTPUT_CHANNELS
+
+
+def designed_template():
+    taps = [[0] * rm.CHANNELS for _ in range(rm.TAPS)]
+    taps[0][0] = 1
+    return template_packet(taps, [(1, 0)] * rm.CHANNELS, DESIGNED_BOX)
+
+
+def designed_search():
+    region = [[[0] * rm.CHANNELS for _ in range(rm.REGION)] for _ in range(rm.REGION)]
+    region[0][0][0] = DESIGNED_LEVEL
+    region[0][1][0] = DESIGNED_LEVEL
+    return search_packet(region)
+
+
 class Library:
     def __init__(self):
-        self.weights = [Stimulus(100 + i).weights() for i in range(2)] + [strong_weights()]
+        self.weights = [Stimulus(100 + i).weights() for i in range(2)] + [strong_weights(), designed_weights()]
         self.weight_words = [weight_words(*pair) for pair in self.weights]
         self.templates = [varied_template(i) for i in range(24)]
         self.searches = {}
@@ -796,7 +830,7 @@ def handshake_core(c):
 # change nothing until committed. Every frame matches the old or the new set, old ones first, and
 # the switch must fall on the frame that the specification's timing gives.
 def reload(c):
-    c.timeout_k = 1000
+    c.timeout_k = 1600
     old = RELOAD_OLD
     c.start()
     c.gaps(8, 4)
@@ -852,10 +886,70 @@ def reload(c):
 
     option = c.option(1, len(RELOAD_SWITCHES))
     c.op(CHECK_OPTION, 1, RELOAD_SWITCHES.index((1, 5, 6)))
+    race = bias_race_part(c, len(RELOAD_PLAN))
     c.end()
     for target, beats in reload_frames(RELOAD_SWITCHES[option], late):
         c.expect(target, beats, 1)
+    assert len(c.frames) == len(RELOAD_PLAN)
+    for target, beats, group in race:
+        c.expect(target, beats, group)
     return c
+
+
+# A weight write granted in the last cycles of a correlation marks the biases for reload just as
+# the pointwise phase could start, and that start must wait for the eight bias reads. The last lane
+# of one bias word is written at offsets a few cycles apart around the end of the correlation,
+# because the APB crossing moves its arrival by up to one apb_pclk period. Each frame matches the
+# old or the new word, and at least one pointwise start must have waited for the reload. The frames
+# are designed, so that a first plane word read against a bias word would change the best anchor.
+RACE_TARGET = 3
+RACE_WORD = 122
+RACE_OFFSETS = [28880 + 4 * i for i in range(4)]
+RACE_GROUP = 2
+
+
+# Word 122 holds the box biases of anchor 1, whose boxes are never the best, so the word that one
+# frame took does not reach the next frame through the previous box.
+def race_writes(step):
+    fields = [5 + 256 * step, 5, 5, 5]
+    value = rm.join_lanes(fields, 32)
+    return [(WEIGHT + 16 * RACE_WORD + 4 * lane, value >> (32 * lane) & MASK) for lane in range(4)]
+
+
+def bias_race_part(c, first_frame):
+    head = c.head
+    frames = []
+    c.gaps(0, 1)
+    c.ready(READY_ALWAYS)
+    c.weights(3)
+    c.write_config(DESIGNED_CONFIG)
+    c.write(CTRL, 1)
+    c.send(template_tuser(RACE_TARGET), designed_template())
+    reference = c.send(search_tuser(RACE_TARGET), designed_search())
+    frames.append(head.run_next_frame() + (0,))
+    c.wait_frames(first_frame + len(frames))
+
+    first_packet = c.packets
+    for step, offset in enumerate(RACE_OFFSETS):
+        writes = race_writes(step + 1)
+        group = RACE_GROUP + step
+        for address, data in writes[:3]:
+            c.write(address, data)
+        c.send(search_tuser(RACE_TARGET), designed_search())
+        c.wait_sent(c.packets)
+        c.wait_clk(offset)
+        c.write(*writes[3], model=False)
+        other = copy.deepcopy(head)
+        other.apb_write(*writes[3])
+        new = other.run_next_frame()
+        old = head.run_next_frame()
+        head.apb_write(*writes[3])
+        assert new != old, f"bias race: step {step} cannot tell the new word from the old"
+        frames.append((new if c.option(group, 2) else old) + (group,))
+        c.wait_frames(first_frame + len(frames))
+    c.op(CHECK_RACE, first_frame, reference, RACE_GROUP << 16 | len(RACE_OFFSETS),
+         (first_frame + 1) << 16 | first_packet)
+    return frames
 
 
 RELOAD_PLAN = [(0, 0, 0), (5, 1, 0), (0, 0, 1), (5, 1, 1), (0, 0, 2), (5, 1, 2), (0, 0, 3)]
@@ -1017,7 +1111,7 @@ def errors(c):
 # Saturation and clamps: pointwise sums past 16 bits both ways, boxes clamped at 0, 65535 and 4095,
 # anchors of 0 and 4095, PW_SHIFT 0 and 15, and many equal scores for the tie rule.
 def limits(c):
-    c.timeout_k = 500
+    c.timeout_k = 700
     extreme = ((4095, 4095), (1, 4095), (4095, 1), (0, 0), (2048, 100))
     configs = [
         Config(stride=255, pw_shift=0, pen_k=0xFFFF, win_inf=255, anchors=extreme),
@@ -1050,9 +1144,60 @@ def limits(c):
         c.send_search(2, 14, 1)
         c.run_frames()
         c.wait_frames(len(c.frames))
+    designed_part(c, 2)
     c.read(CORE, 0x47 << 8)
     c.end()
     return c
+
+
+# The sorter must mark entry 6 valid when a candidate passes entry 5 of a list holding six, which
+# the designed frame does with its seventh anchor, and the later anchors must not flush the
+# difference. The decoder must take the logarithm of heights whose leading one is bit 2.
+def designed_part(c, target):
+    c.weights(3)
+    c.write_config(DESIGNED_CONFIG)
+    c.write(CTRL, 1)
+    c.send(template_tuser(target), designed_template())
+    c.send(search_tuser(target), designed_search())
+    c.run_frames()
+    c.wait_frames(len(c.frames))
+    beats = c.frames[-1][2]
+    candidates = designed_candidates(DESIGNED_BOX, DESIGNED_CONFIG)
+    assert beats == [rm.pack_proposal(final, box) for final, _, box in rm.best_eight(candidates)]
+    assert beats != sorter_without_valid_shift(candidates, 6), "designed frame: entry 6 valid fault unseen"
+    assert all(4 <= rm.unpack_proposal(beat)[3] < 8 for beat in beats), "designed frame: heights"
+
+
+def designed_candidates(box, config):
+    head = RpnHead()
+    head.packet(template_tuser(0), designed_template())
+    head.packet(search_tuser(0), designed_search())
+    job = head.frames[0]
+    plane = rm.requantize(rm.correlate(job.search, job.template), job.requant)
+    v = rm.pointwise(plane, *designed_weights(), config.pw_shift)
+    return rm.score_anchors(v, box, config)
+
+
+# The sorter as the RTL builds it, with the valid bit of one entry held when a candidate passes the
+# entry above it.
+def sorter_without_valid_shift(candidates, held):
+    entries, valid = [None] * rm.KEPT, [False] * rm.KEPT
+    for number, (final, box) in enumerate(candidates):
+        greater = [not valid[i] or final > entries[i][0] for i in range(rm.KEPT)]
+        take = [greater[0]] + [greater[i] and not greater[i - 1] for i in range(1, rm.KEPT)]
+        shifted, marked = list(entries), list(valid)
+        marked[0] = True
+        for i in range(rm.KEPT):
+            if take[i]:
+                shifted[i], marked[i] = (final, number, box), True
+            elif greater[i]:
+                shifted[i] = entries[i - 1]
+                if i != held:
+                    marked[i] = valid[i - 1]
+            elif i == held:
+                marked[i] = valid[i - 1]
+        entries, valid = shifted, marked
+    return [rm.pack_proposal(final, box) for final, _, box in entries]
 
 
 # A frame as the model computes it for one template and one search region, with a given previous

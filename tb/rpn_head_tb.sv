@@ -35,6 +35,7 @@ module rpn_head_tb;
   localparam logic [7:0] OP_CHECK_OPTION = 8'h20;
   localparam logic [7:0] OP_MEASURE_WRITE = 8'h21;
   localparam logic [7:0] OP_USER_ALL    = 8'h22;
+  localparam logic [7:0] OP_CHECK_RACE  = 8'h23;
   localparam logic [7:0] OP_HEADER      = 8'hFE;
 
   localparam int POOL_WORDS   = 131072;
@@ -948,6 +949,34 @@ module rpn_head_tb;
     $display("FIGURE pointwise_macs %0d", macs);
   endtask
 
+  // Each frame of a sweep has the search region of a reference frame, sent to an idle head, so
+  // its proposals follow its search header by the reference latency plus any cycles for which the
+  // pointwise start waited. A start that waited must take the new bias word, and one that waited
+  // at least 4 cycles met a bias reload that was still reading at the last correlation read.
+  task automatic check_race(input int unsigned reference_frame, input int unsigned reference_packet,
+                            input int unsigned first_group, input int unsigned count,
+                            input int unsigned first_frame, input int unsigned first_packet);
+    longint reference;
+    longint delay;
+    int unsigned held;
+    reference = frame_first_cycle[reference_frame] - header_cycle[reference_packet];
+    held = 0;
+    for (int unsigned k = 0; k < count; k++) begin
+      delay = frame_first_cycle[first_frame + k] - header_cycle[first_packet + k] - reference;
+      $display("bias reload sweep: frame %0d waited %0d clk cycles, outcomes %016h", first_frame + k, delay,
+               alive[first_group + k]);
+      if (delay < 0 || delay > 24)
+        fail($sformatf("frame %0d sent its proposals %0d clk cycles later than the reference frame", first_frame + k, delay));
+      else if (delay > 0 && alive[first_group + k] != 64'h2)
+        fail($sformatf("frame %0d waited %0d clk cycles for a bias reload and did not use the new bias word",
+                       first_frame + k, delay));
+      if (delay >= 4)
+        held++;
+    end
+    if (held == 0)
+      fail("no weight write of the sweep met the last correlation read of its frame");
+  endtask
+
   task automatic finish_run(input int unsigned frames);
     repeat (200) @(posedge clk);
     if (frames_done != frames || frame_beat != 0)
@@ -1257,6 +1286,9 @@ module rpn_head_tb;
 
         OP_USER_ALL:
           user_all = arg_a[0];
+
+        OP_CHECK_RACE:
+          check_race(arg_a, arg_b, arg_c[31:16], arg_c[15:0], arg_d[31:16], arg_d[15:0]);
 
         default: begin
           $display("BENCH FAIL: unknown script operation %02h at step %0d", code, step);
