@@ -103,8 +103,8 @@ Later work that changes the architecture gets the same review, and its findings 
    * - LR-2
      - The search bank is address bits 10:8, so search bank 7 never holds a word and the array selects among seven 128-bit buses where two would do.
      - minor
-     - Open. Bits 2:0 as the bank would use all eight banks. The change moves every search address, so it waits for the next netlist.
-     - floorplan and congestion of the next run
+     - Fixed. The search bank is address bits 2:0 and the row bits 10:3, so a region fills all eight banks and each channel group reads only banks ``g`` and ``g + 4``.
+     - Every run of the bench: through a trace in the 256x128 macro model, each search packet writes each bank with the words that this mapping puts there, and each correlation reads each bank in its order. With bits 10:8 every run fails at its first search packet (``search packet 2 wrote search bank 0 256 times, 221 expected``).
    * - LR-3
      - Four-state simulation of the stitched netlist: ``scan_out`` is unknown after reset, because seven chains end on APB data flops that have no reset, while the interface says ``scan_out`` is low in functional mode.
      - minor
@@ -147,3 +147,39 @@ A second reading of the plan against the requirements gave four cases where requ
      - ``+test=core_reset``, last part: a template cut at beats 40 and 1, a search cut at beats 900 and 1,655 (a rest of 109 beats), each rest sent after the reset, then a search before the next template. Faults: any ``s_axis_tlast`` ending a good packet fails ``core_reset`` in this part (its earlier parts pass) and ``errors``; packet state kept through the reset fails ``core_reset`` in its first part.
 
 Besides these, one architecture change has been made since the review. The reviewed plan kept the configuration registers in the APB domain, with shadow copies in the core. They now live in the core domain as a staged and an active set, and the APB side holds only the bus interface and the handshake. With the registers on the APB side, an APB reset alone would have reset the configuration that the next frame takes, and a readback would have shown the APB copy rather than what the core holds.
+
+Cases from the mutant check
+---------------------------
+
+Five mutants survived the bench of the first full pass. Each case below was aimed at the behaviour that its mutant breaks, and each test was seen to fail with the mutation put into a copy of the RTL. The mutant check then gave 29 of 30 and 19 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - LR-8
+     - A weight write granted in the last cycles of a correlation, with a pointwise start that does not wait for the bias reload, meets the first pointwise reads with bias words half loaded (``bias_done`` stuck at 1).
+     - serious
+     - Already handled. A pointwise start waits for the reload.
+     - ``+test=reload``, last part: the last lane of bias word 122 written at four offsets around the end of a correlation. Each frame must match the old or the new word, at least one start must be held four cycles or more, and a held start must use the new word. Fault: ``bias_done`` stuck at 1 fails ``reload``.
+   * - LR-9
+     - Box heights whose leading one is at bit 2 (4 to 7) reach the decoder's LOG2, and no earlier frame had them (bit 1 of the leading-one position stuck at 0 survived).
+     - minor
+     - None needed.
+     - ``+test=limits``, a designed frame with every kept box 100 x 6. Fault: bit 1 of the leading-one position lost fails ``limits`` and ``reload``.
+   * - LR-10
+     - A frame whose seventh anchor passes entry 5 of a list that holds six, and whose later anchors cannot push that entry out, so a wrong valid bit shifted into entry 6 reaches the proposals.
+     - minor
+     - None needed.
+     - ``+test=limits``, the designed frame. The case generator checks that a sorter with that fault gives other proposals. Fault: ``greater[6]`` inverted in the valid shift fails ``limits`` and ``reload``.
+   * - LR-11
+     - The pointwise clock-gate enable stuck at 1, and the feedback of the decoder's ``record_last`` inverted.
+     - none
+     - No test. The first changes power only. Every register behind the gate has its own enable or is drained before the gate closes, and the bench may not reach into the design or bind to the gate cells, so no bench check sees it. The second toggles ``record_last`` on every decoder clock between the record and its use, 18 times, so the value read is unchanged and no output can change. Both stay listed as survivors.
+     - mutant check (both survive)
+
