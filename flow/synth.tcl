@@ -17,12 +17,26 @@ read_slang -D SYNTHESIS --top $top --ignore-assertions \
 hierarchy -check -top $top
 setattr -unset init
 
+# REGISTER ARRAYS
+# Unpacked arrays are mapped to flops here, one word per element, so that the
+# flops keep the element names that the RTL checks match (product[3]). Left to
+# synth, memory_share and opt_mem_widen pack the words into wide rows, and
+# memory_dff retimes the address flops of the lookup tables to their outputs.
+memory_collect
+memory_map
+# memory_map leaves the reads past the end of bias undriven.
+opt_expr -undriven
+opt_clean
+
 # GENERIC SYNTHESIS
 # The stock full-adder map gives slow ripple adders here, so it is left out,
 # and the Kogge-Stone carry map is used instead.
 synth -top $top -flatten -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-renames -wire
+# Flops are named before opt -purge, which keeps only one name of each net,
+# often a port of another module (u_frame.wb_box for u_sorter.entry_cx[0]).
+splitnets
+renames -wire t:*DFF*
 opt -purge
 
 # FLOPS
