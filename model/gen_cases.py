@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -23,6 +24,7 @@ WRITE, READ, READ_EITHER, READ_COND, POLL, WEIGHTS, SET_GAPS, SET_READY = range(
 STALL, CORE_ASSERT, CORE_RELEASE, APB_RESET, BOTH_ASSERT, BOTH_RELEASE = range(16, 22)
 WRITE_ARESET, WRITE_CRESET, PIN, MAP, RANDOM_WAIT, CHECK_HELD, BACKGROUND, CHECK_TAKEN = range(22, 30)
 CHECK_PROMPT, CHECK_OPTION, MEASURE_WRITE, USER_ALL = range(31, 35)
+WRITE_WAITING_ARESET = 0x40
 HEADER = 0xFE
 SCRIPT_MAGIC = 0x52504E54
 
@@ -576,6 +578,7 @@ def apb_reset(c):
     c.read(STRIDE, 9)
     c.wait_frames(len(c.frames))
     c.read(CORE, (0x42 << 8))
+    waiting_write_part(c, 1, 8, 6, 9)
     c.end()
     return c
 
@@ -1176,6 +1179,52 @@ def resume_part(c, target, template):
         c.wait_frames(len(c.frames))
         c.read(CORE, core_value(c.head))
     c.op(USER_ALL, 0)
+
+
+# TIMING CASES OF REQUESTS THAT MEET
+
+# A copy of the case's model runs its first queued frames, takes the writes and runs one more
+# frame. A word is seen when that frame differs from the one without the writes.
+def frames_around(head, before, writes):
+    trial = copy.deepcopy(head)
+    for _ in range(before):
+        trial.run_next_frame()
+    for address, data in writes:
+        trial.apb_write(address, data)
+    return trial.run_next_frame()[1]
+
+
+def word_seen(head, before, words):
+    for word in words:
+        writes = trial_writes(word, head.memory)
+        if frames_around(head, before, writes) != frames_around(head, before, []):
+            return word
+    raise AssertionError("no weight word changes the frame")
+
+
+# A lane 3 write opens 2,000 cycles into the pointwise phase of the first frame, under traffic,
+# and waits for the memory. A 4-cycle APB reset withdraws it. The word is still written, so the
+# second frame must use it, and the STRIDE write made in the first cycle after the reset must wait
+# for it and then take effect.
+def waiting_write_part(c, first_target, first_template, second_target, second_template):
+    c.wait_frames(len(c.frames))
+    c.send_search(first_target, first_template, 1)
+    marker = c.send_search(second_target, second_template, 0)
+    word = word_seen(c.head, 1, list(range(rm.BIAS_WORD, 128)) + list(range(rm.BIAS_WORD)))
+    writes = trial_writes(word, c.head.memory)
+    for address, data in writes[:3]:
+        c.write(address, data)
+    address, data = writes[3]
+    c.op(WRITE_WAITING_ARESET, address | STRIDE << 12, data, marker, 16)
+    job = c.start_frame()
+    c.head.apb_write(address, data)
+    c.head.apb_write(STRIDE, 16)
+    c.finish_frame(job)
+    c.read(STRIDE, 16)
+    c.read(ID, ID_VALUE)
+    c.run_frames()
+    c.wait_frames(len(c.frames))
+    c.read(CORE, core_value(c.head))
 
 
 CASE_BUILDERS = {

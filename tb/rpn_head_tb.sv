@@ -37,6 +37,9 @@ module rpn_head_tb;
   localparam logic [7:0] OP_USER_ALL    = 8'h22;
   localparam logic [7:0] OP_HEADER      = 8'hFE;
 
+  // timing cases of requests that meet
+  localparam logic [7:0] OP_WRITE_WAITING_ARESET = 8'h40;
+
   localparam int POOL_WORDS   = 131072;
   localparam int SCRIPT_WORDS = 16384;
   localparam int EXPECT_WORDS = 16384;
@@ -629,6 +632,46 @@ module rpn_head_tb;
     apb_reset_active = 1'b0;
   endtask
 
+  // REQUESTS THAT MEET A RESET OR A START
+
+  // The lane 3 write opens 2,000 cycles after the header of packet, which is taken as a pointwise
+  // phase starts, so it waits for the phase's last read. An APB reset withdraws it. The access made
+  // in the first cycle after that reset must wait for the weight write and then complete on its
+  // own acknowledge.
+  task automatic waiting_write_with_apb_reset(input logic [11:0] address, input logic [31:0] data,
+                                              input int unsigned packet, input logic [11:0] next_address,
+                                              input logic [31:0] next_data);
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    logic aborted;
+    longint start;
+    longint waited;
+
+    wait (packet_taken[packet]);
+    start = header_cycle[packet];
+    repeat (2000) @(posedge clk);
+    align_apb();
+    fork
+      apb_access(1'b1, address, data, read_data, error, waits, aborted);
+      begin
+        repeat (8) @(posedge apb_pclk);
+        apb_reset_pulse(4);
+      end
+    join
+    if (!aborted)
+      fail($sformatf("weight write %03h completed %0d clk cycles into a pointwise phase", address, cycle - start));
+    apb_checked(1'b1, next_address, next_data, 0, read_data, error);
+    waited = cycle - start;
+    $display("write %03h after an APB reset withdrew weight write %03h: done %0d clk cycles after the pointwise start",
+             next_address, address, waited);
+
+    // the phase takes 554,880 / P cycles, P from 12 to 16
+    if (waited < 554880 / 16 || waited > 554880 / 12 + 200)
+      fail($sformatf("write %03h after the withdrawn weight write %03h: done %0d clk cycles after the pointwise start",
+                     next_address, address, waited));
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (timeout_cycles > 0 && cycle > timeout_cycles) begin
@@ -1105,6 +1148,9 @@ module rpn_head_tb;
 
         OP_USER_ALL:
           user_all = arg_a[0];
+
+        OP_WRITE_WAITING_ARESET:
+          waiting_write_with_apb_reset(arg_a[11:0], arg_b, arg_c, arg_a[23:12], arg_d);
 
         default: begin
           $display("BENCH FAIL: unknown script operation %02h at step %0d", code, step);
