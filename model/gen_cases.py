@@ -411,7 +411,7 @@ def interleave(c):
 # search region in turn, and then s_axis: a template for the bank of the waiting frame must stay
 # at its header. A long s_axis stall in mid-packet delays the first correlation.
 def backpressure(c):
-    c.timeout_k = 700
+    c.timeout_k = 900
     c.start()
     c.ready(READY_NEVER)
     c.write(CTRL, 2)
@@ -437,6 +437,7 @@ def backpressure(c):
     c.wait_frames(len(c.frames))
     c.op(CHECK_TAKEN, held)
     c.read(CORE, 0x0D << 8)
+    waiting_start_part(c)
     c.end()
     return c
 
@@ -1222,6 +1223,57 @@ def waiting_write_part(c, first_target, first_template, second_target, second_te
     c.finish_frame(job)
     c.read(STRIDE, 16)
     c.read(ID, ID_VALUE)
+    c.run_frames()
+    c.wait_frames(len(c.frames))
+    c.read(CORE, core_value(c.head))
+
+
+# Weight writes after a correlation's last read, while its pointwise start waits. Under HOLD the
+# last 16 words of a new set are written once the marker header shows that the correlation is done,
+# and the frame must use the whole new set. Behind a stalled m_axis, with the output buffer and the
+# sorter full, one bias word is written in the same window, and the third frame must use it. The
+# marker is a search for target 7, which has no template, so it is dropped.
+def waiting_start_part(c):
+    c.ready(READY_ALWAYS)
+    c.wait_frames(len(c.frames))
+    old_memory = list(c.head.memory)
+    new_memory = LIB.weight_words[1]
+    writes = rm.weight_writes(new_memory)
+    split = 112
+    c.write(CTRL, 2)
+    c.send_search(0, 3, 0)
+    marker = c.send_search(7, 3, 0)
+    for address, data in writes[:4 * split]:
+        c.write(address, data)
+    c.op(WAIT_BEATS_IN, marker, 1)
+    for address, data in writes[4 * split:]:
+        c.write(address, data)
+    c.write(CTRL, 1)
+    box = c.head.boxes[0]
+    c.run_frames()
+    beats = c.frames[-1][2]
+    mixes = [(new_memory[:split] + old_memory[split:], "the last words old")]
+    mixes.append((new_memory[:rm.BIAS_WORD] + old_memory[rm.BIAS_WORD:], "old biases"))
+    mixes.append((old_memory[:rm.BIAS_WORD] + new_memory[rm.BIAS_WORD:], "old weights"))
+    for memory, mix in mixes:
+        weights, biases = rm.unpack_weights(memory)
+        assert beats != frame_alone(3, (3, 0), box, c.head.active, weights, biases), f"held start: frame hides {mix}"
+    c.wait_frames(len(c.frames))
+
+    # stalled m_axis
+    c.ready(READY_NEVER)
+    c.send_search(0, 3, 1)
+    c.send_search(2, 4, 0)
+    c.send_search(0, 3, 0)
+    marker = c.send_search(7, 3, 0)
+    c.op(WAIT_BEATS_IN, marker, 1)
+    word = word_seen(c.head, 2, range(rm.BIAS_WORD, 128))
+    writes = trial_writes(word, c.head.memory)
+    c.run_frames(count=2)
+    for address, data in writes:
+        c.write(address, data)
+    c.wait_clk(3000)
+    c.ready(READY_ALWAYS)
     c.run_frames()
     c.wait_frames(len(c.frames))
     c.read(CORE, core_value(c.head))
