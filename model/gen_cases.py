@@ -749,7 +749,7 @@ def handshake_apb(c):
 # DR-4 on the core side: a core reset of minimum length at each clk offset of a weight write.
 # pslverr tells whether the write was done, and the frame after each batch of six confirms it.
 def handshake_core(c):
-    c.timeout_k = 700
+    c.timeout_k = 800
     c.start()
     c.weights(0)
     # 1-cycle steps where the core's answer changes from pslverr to done
@@ -791,6 +791,7 @@ def handshake_core(c):
         c.read(STRIDE, 8)
         c.read(CTRL, 0)
         c.read(CORE, 0)
+    lane_reset_part(c)
     c.end()
     return c
 
@@ -1277,6 +1278,66 @@ def waiting_start_part(c):
     c.run_frames()
     c.wait_frames(len(c.frames))
     c.read(CORE, core_value(c.head))
+
+
+# A core reset of minimum length after lane 0, 1 and 2 of three words, with the other lanes
+# written after it. Each lane 3 write must fail and leave its word, so the first frame uses the old
+# words. The same words written whole then succeed, and the second frame uses them. Each word is
+# one whose new value, and whose part word (the lanes before the reset cleared), would show in
+# the first frame.
+def part_word(word, memory, pair):
+    new = trial_value(word, memory[word])
+    return sum((new >> (32 * lane) & MASK) << (32 * lane) for lane in range(pair + 1, 4))
+
+
+_lane_words = {}
+
+
+def lane_reset_words(memory):
+    key = tuple(memory)
+    if key not in _lane_words:
+        old = trial_frame(memory, 13, 1)
+        words = []
+        for word in list(range(rm.BIAS_WORD, 128)) + list(range(rm.BIAS_WORD)):
+            pair = len(words)
+            trial, part = list(memory), list(memory)
+            trial[word] = trial_value(word, memory[word])
+            part[word] = part_word(word, memory, pair)
+            if trial_frame(trial, 13, 1) != old and trial_frame(part, 13, 1) != old:
+                words.append(word)
+            if len(words) == 3:
+                break
+        _lane_words[key] = words
+    return _lane_words[key]
+
+
+def lane_reset_part(c):
+    c.poll(STATUS, 0, 1)
+    memory = list(c.head.memory)
+    words = lane_reset_words(memory)
+    for pair, word in enumerate(words):
+        writes = trial_writes(word, memory)
+        for address, data in writes[:pair + 1]:
+            c.write(address, data)
+        c.op(CORE_ASSERT, 64, len(c.frames), len(c.frames), 0)
+        c.op(CORE_RELEASE)
+        c.head.core_reset()
+        c.poll(STATUS, 0, 1)
+        for address, data in writes[pair + 1:3]:
+            c.write(address, data)
+        c.write(*writes[3], error=1)
+    assert c.head.memory == memory
+    c.send_template(0, 13)
+    c.send_search(0, 13, 1)
+    c.run_frames()
+    c.wait_frames(len(c.frames))
+
+    for word in words:
+        for address, data in trial_writes(word, memory):
+            c.write(address, data)
+    c.send_search(0, 13, 1)
+    c.run_frames()
+    c.wait_frames(len(c.frames))
 
 
 CASE_BUILDERS = {
