@@ -24,7 +24,7 @@ WRITE, READ, READ_EITHER, READ_COND, POLL, WEIGHTS, SET_GAPS, SET_READY = range(
 STALL, CORE_ASSERT, CORE_RELEASE, APB_RESET, BOTH_ASSERT, BOTH_RELEASE = range(16, 22)
 WRITE_ARESET, WRITE_CRESET, PIN, MAP, RANDOM_WAIT, CHECK_HELD, BACKGROUND, CHECK_TAKEN = range(22, 30)
 CHECK_PROMPT, CHECK_OPTION, MEASURE_WRITE, USER_ALL = range(31, 35)
-WRITE_WAITING_ARESET = 0x40
+WRITE_WAITING_ARESET, WRITE_CRESET_EITHER = range(0x40, 0x42)
 HEADER = 0xFE
 SCRIPT_MAGIC = 0x52504E54
 
@@ -791,6 +791,7 @@ def handshake_core(c):
         c.read(STRIDE, 8)
         c.read(CTRL, 0)
         c.read(CORE, 0)
+    write_sweep_part(c, 5, 40)
     lane_reset_part(c)
     c.end()
     return c
@@ -1338,6 +1339,51 @@ def lane_reset_part(c):
     c.send_search(0, 13, 1)
     c.run_frames()
     c.wait_frames(len(c.frames))
+
+
+# A core reset asserted in each of the six clk cycles around the memory write of a lane 3 write,
+# for six words that one frame tells apart. OKAY must leave the new word, and pslverr the old or
+# the new one. The generator checks that the mixed word of a staging register cleared in the
+# write cycle (new lane 3, lanes 0 to 2 zero) would match none of the 64 outcomes.
+WRITE_SWEEP = range(16, 22)
+
+
+def write_sweep_part(c, group, first_bit):
+    memory = list(c.head.memory)
+    words = choose_trials(memory, 13, 0, [])
+    option = c.option(group, 64)
+    for k, (word, offset) in enumerate(zip(words, WRITE_SWEEP)):
+        c.poll(STATUS, 0, 1)
+        writes = trial_writes(word, memory)
+        for address, data in writes[:3]:
+            c.write(address, data, model=False)
+        address, data = writes[3]
+        c.op(WRITE_CRESET_EITHER, address | (first_bit + k) << 12, data, offset, 64)
+        if option >> k & 1:
+            for address, data in writes:
+                c.head.apb_write(address, data)
+        c.head.core_reset()
+    c.poll(STATUS, 0, 1)
+    c.send_template(0, 13)
+    c.send_search(0, 13, 0)
+    c.run_frames(group)
+    c.op(PIN, group, 0, 6, first_bit)
+    c.wait_frames(len(c.frames))
+    if not c.choice:
+        outcomes = set()
+        for done in range(64):
+            changed = list(memory)
+            for k, word in enumerate(words):
+                if done >> k & 1:
+                    changed[word] = trial_value(word, memory[word])
+            outcomes.add(trial_frame(changed, 13, 0))
+        for word in words:
+            mixed = list(memory)
+            mixed[word] = trial_value(word, memory[word]) >> 96 << 96
+            assert trial_frame(mixed, 13, 0) not in outcomes, f"write sweep: mixed word {word} hides"
+    for word in words:
+        for address, data in trial_writes(word, memory):
+            c.write(address, data)
 
 
 CASE_BUILDERS = {

@@ -39,6 +39,7 @@ module rpn_head_tb;
 
   // timing cases of requests that meet
   localparam logic [7:0] OP_WRITE_WAITING_ARESET = 8'h40;
+  localparam logic [7:0] OP_WRITE_CRESET_EITHER  = 8'h41;
 
   localparam int POOL_WORDS   = 131072;
   localparam int SCRIPT_WORDS = 16384;
@@ -672,6 +673,15 @@ module rpn_head_tb;
                      next_address, address, waited));
   endtask
 
+  // A lane 3 write that fails at a core reset may already have written its word, so pslverr leaves
+  // the outcome open and only OKAY pins the word to its new value.
+  task automatic write_with_core_reset_either(input logic [11:0] address, input logic [31:0] data, input int offset,
+                                              input int bit_index, input int length);
+    write_with_core_reset(address, data, offset, bit_index, length);
+    if (!outcome_done[bit_index])
+      outcome_known[bit_index] = 1'b0;
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (timeout_cycles > 0 && cycle > timeout_cycles) begin
@@ -1151,6 +1161,13 @@ module rpn_head_tb;
 
         OP_WRITE_WAITING_ARESET:
           waiting_write_with_apb_reset(arg_a[11:0], arg_b, arg_c, arg_a[23:12], arg_d);
+
+        OP_WRITE_CRESET_EITHER: begin
+          reset_next_frame = frames_done;
+          reset_min_done = frames_done;
+          flush_request = 1'b0;
+          write_with_core_reset_either(arg_a[11:0], arg_b, int'(signed'(arg_c)), arg_a[17:12], arg_d);
+        end
 
         default: begin
           $display("BENCH FAIL: unknown script operation %02h at step %0d", code, step);
