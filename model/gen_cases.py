@@ -24,7 +24,7 @@ WRITE, READ, READ_EITHER, READ_COND, POLL, WEIGHTS, SET_GAPS, SET_READY = range(
 STALL, CORE_ASSERT, CORE_RELEASE, APB_RESET, BOTH_ASSERT, BOTH_RELEASE = range(16, 22)
 WRITE_ARESET, WRITE_CRESET, PIN, MAP, RANDOM_WAIT, CHECK_HELD, BACKGROUND, CHECK_TAKEN = range(22, 30)
 CHECK_PROMPT, CHECK_OPTION, MEASURE_WRITE, USER_ALL = range(31, 35)
-WRITE_WAITING_ARESET, WRITE_CRESET_EITHER = range(0x40, 0x42)
+WRITE_WAITING_ARESET, WRITE_CRESET_EITHER, ACCESS_AFTER_CRESET = range(0x40, 0x43)
 HEADER = 0xFE
 SCRIPT_MAGIC = 0x52504E54
 
@@ -533,6 +533,7 @@ def core_reset(c):
     c.run_frames()
     c.wait_frames(len(c.frames))
     resume_part(c, 3, 18)
+    first_access_part(c)
     c.end()
     return c
 
@@ -1384,6 +1385,28 @@ def write_sweep_part(c, group, first_bit):
     for word in words:
         for address, data in trial_writes(word, memory):
             c.write(address, data)
+
+
+# Core accesses whose setup phase is sampled at each of the first six apb_pclk edges after rst_n
+# rises, each after its own core reset of minimum length from a random clk phase, in three rounds.
+# STATUS falls within three apb_pclk cycles of the core leaving reset, and an access waits up to
+# four for it, so every one of them must complete with OKAY and take effect.
+FIRST_ACCESSES = [(STRIDE, True), (CORE, False), (PEN_K, True), (PW_SHIFT, False), (WIN_INF, True),
+                  (ANCHOR + 8, False)]
+
+
+def first_access_part(c):
+    for round_index in range(3):
+        for edge, (address, write) in enumerate(FIRST_ACCESSES, 1):
+            value = 20 + 6 * round_index + edge
+            c.head.core_reset()
+            if write:
+                c.head.apb_write(address, value)
+            else:
+                value = c.head.apb_read(address)
+            c.op(ACCESS_AFTER_CRESET, address | (not write) << 19, value, edge, 0)
+            c.read(STATUS, 0)
+            c.read(address, c.head.apb_read(address))
 
 
 CASE_BUILDERS = {

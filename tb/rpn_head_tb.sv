@@ -40,6 +40,7 @@ module rpn_head_tb;
   // timing cases of requests that meet
   localparam logic [7:0] OP_WRITE_WAITING_ARESET = 8'h40;
   localparam logic [7:0] OP_WRITE_CRESET_EITHER  = 8'h41;
+  localparam logic [7:0] OP_ACCESS_AFTER_CRESET  = 8'h42;
 
   localparam int POOL_WORDS   = 131072;
   localparam int SCRIPT_WORDS = 16384;
@@ -682,6 +683,47 @@ module rpn_head_tb;
       outcome_known[bit_index] = 1'b0;
   endtask
 
+  // Core reset of minimum length from a random clk phase, with an access whose setup phase is
+  // sampled at the chosen apb_pclk edge after rst_n rises. For the first edge the setup phase
+  // starts before the release when the release comes late in its apb_pclk cycle.
+  task automatic access_after_core_reset(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                         input int edge_index, input int error_expected);
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    logic aborted;
+    real release_time;
+
+    repeat (next_random() % 32) @(posedge clk);
+    fork
+      core_reset_pulse(64);
+      begin
+        @(posedge clk);
+        #0.1;
+        release_time = $realtime + 64 * period_ns;
+
+        // last apb_pclk edge before the release
+        @(posedge apb_pclk);
+        while ($realtime + 10.0 <= release_time)
+          @(posedge apb_pclk);
+
+        repeat (edge_index - 1) @(posedge apb_pclk);
+        apb_access(write, address, data, read_data, error, waits, aborted);
+      end
+    join
+
+    $display("%s %03h opened at apb_pclk edge %0d after rst_n rose: pslverr %0d after %0d wait states",
+             write ? "write" : " read", address, edge_index, error, waits);
+    if (aborted)
+      fail($sformatf("access to %03h after a core reset dropped", address));
+    else if (error_expected != 2 && error != error_expected[0])
+      fail($sformatf("access to %03h opened at apb_pclk edge %0d after rst_n rose: pslverr %0d, expected %0d",
+                     address, edge_index, error, error_expected));
+    else if (!write && !error && read_data != data)
+      fail($sformatf("read of %03h opened at apb_pclk edge %0d after rst_n rose gave %08h, expected %08h",
+                     address, edge_index, read_data, data));
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (timeout_cycles > 0 && cycle > timeout_cycles) begin
@@ -1167,6 +1209,13 @@ module rpn_head_tb;
           reset_min_done = frames_done;
           flush_request = 1'b0;
           write_with_core_reset_either(arg_a[11:0], arg_b, int'(signed'(arg_c)), arg_a[17:12], arg_d);
+        end
+
+        OP_ACCESS_AFTER_CRESET: begin
+          reset_next_frame = frames_done;
+          reset_min_done = frames_done;
+          flush_request = 1'b0;
+          access_after_core_reset(!arg_a[19], arg_a[11:0], arg_b, arg_c, arg_d);
         end
 
         default: begin
