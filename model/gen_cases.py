@@ -403,6 +403,7 @@ def interleave(c):
 
     c.wait_frames(len(c.frames))
     c.read(CORE, 0xFF << 8)
+    reacquire_part(c, 6, 8)
     c.end()
     return c
 
@@ -1206,6 +1207,22 @@ def word_seen(head, before, words):
     raise AssertionError("no weight word changes the frame")
 
 
+def frame_with_box_switch(template, search, old_box, new_box, switch, config, weights, biases):
+    head = RpnHead()
+    head.packet(template_tuser(0), LIB.template(template))
+    head.packet(search_tuser(0), LIB.search(*search))
+    job = head.frames[0]
+    plane = rm.requantize(rm.correlate(job.search, job.template), job.requant)
+    v = rm.pointwise(plane, weights, biases, config.pw_shift)
+    candidates = []
+    for p, row in enumerate(v):
+        oy, ox = divmod(p, rm.OUTPUT)
+        box = old_box if p < switch else new_box
+        for a in range(rm.ANCHORS):
+            candidates.append(rm.decode_anchor(row, a, ox, oy, box, config))
+    return [rm.pack_proposal(final, box) for final, _, box in rm.best_eight(candidates)]
+
+
 # A lane 3 write opens 2,000 cycles into the pointwise phase of the first frame, under traffic,
 # and waits for the memory. A 4-cycle APB reset withdraws it. The word is still written, so the
 # second frame must use it, and the STRIDE write made in the first cycle after the reset must wait
@@ -1407,6 +1424,58 @@ def first_access_part(c):
             c.op(ACCESS_AFTER_CRESET, address | (not write) << 19, value, edge, 0)
             c.read(STATUS, 0)
             c.read(address, c.head.apb_read(address))
+
+
+# Re-acquisition of target t at three points of its own frame's pointwise phase: at the start (the
+# template is held behind the correlation), about 17,000 cycles in, and about 34,400 cycles in, just
+# before the last position at P = 16. Each frame in flight keeps the box taken at its start for all
+# its anchors, and the next frame of t takes the new initial box. The generator checks that a box
+# switched from the position the template reaches, or a write-back kept, would show.
+REACQUIRE_BOXES = [(20000, 45000, 900, 1500), (50000, 12000, 2000, 700), (33000, 33000, 600, 2400)]
+REACQUIRE_SEARCHES = [0, 0, 2, 0]
+REACQUIRE_DELAYS = [63580 + 17000, 63580 + 34400 - 17000]
+REACQUIRE_SWITCHES = [(1, 2), (142, 150), (287, 288)]
+
+
+def reacquire_part(c, target, template):
+    c.gaps(0, 1)
+    c.ready(READY_ALWAYS)
+    c.wait_frames(len(c.frames))
+    head = c.head
+    weights, _ = rm.unpack_weights(head.memory)
+    boxes = [head.boxes[target]] + REACQUIRE_BOXES
+    first = len(c.frames)
+    jobs = []
+    templates = []
+    for k, box in enumerate(REACQUIRE_BOXES):
+        c.send_search(target, template, REACQUIRE_SEARCHES[k], model=False)
+        if k > 0:
+            c.op(WAIT_BEATS_IN, templates[-1], 1)
+            c.wait_clk(REACQUIRE_DELAYS[k - 1])
+        templates.append(c.send(template_tuser(target), LIB.template(template, box), model=False))
+        head.packet(search_tuser(target), LIB.search(template, REACQUIRE_SEARCHES[k]))
+        job = c.start_frame()
+        head.packet(template_tuser(target), LIB.template(template, box))
+        c.finish_frame(job)
+        assert not job.written_back and head.boxes[target] == box
+        jobs.append(job)
+    c.send_search(target, template, REACQUIRE_SEARCHES[3])
+    c.run_frames()
+    c.wait_frames(len(c.frames))
+    c.read(CORE, core_value(head))
+
+    for k, job in enumerate(jobs):
+        search = (template, REACQUIRE_SEARCHES[k])
+        beats = c.frames[first + k][2]
+        for switch in REACQUIRE_SWITCHES[k]:
+            switched = frame_with_box_switch(template, search, boxes[k], boxes[k + 1], switch, head.active, weights,
+                                             head.biases)
+            assert beats != switched, f"reacquire: frame {k} hides a box switched at position {switch}"
+        later = c.frames[first + k + 1][2]
+        kept = frame_alone(template, (template, REACQUIRE_SEARCHES[k + 1]), job.best_box, head.active, weights,
+                           head.biases)
+        assert later != kept, f"reacquire: frame {k + 1} hides a write-back kept"
+    assert LAST_POSITION & set(NUMBERS[tuple(c.frames[first + 2][2])]), "reacquire: no last-position anchor kept"
 
 
 CASE_BUILDERS = {
