@@ -24,7 +24,7 @@ WRITE, READ, READ_EITHER, READ_COND, POLL, WEIGHTS, SET_GAPS, SET_READY = range(
 STALL, CORE_ASSERT, CORE_RELEASE, APB_RESET, BOTH_ASSERT, BOTH_RELEASE = range(16, 22)
 WRITE_ARESET, WRITE_CRESET, PIN, MAP, RANDOM_WAIT, CHECK_HELD, BACKGROUND, CHECK_TAKEN = range(22, 30)
 CHECK_PROMPT, CHECK_OPTION, MEASURE_WRITE, USER_ALL = range(31, 35)
-WRITE_WAITING_ARESET, WRITE_CRESET_EITHER, ACCESS_AFTER_CRESET = range(0x40, 0x43)
+WRITE_WAITING_ARESET, WRITE_CRESET_EITHER, ACCESS_AFTER_CRESET, STALL_ALIGNED, CHECK_SPLIT = range(0x40, 0x45)
 HEADER = 0xFE
 SCRIPT_MAGIC = 0x52504E54
 
@@ -679,7 +679,7 @@ def trial_writes(word, memory):
 # Six weight trials share one frame, whose proposals must match one of the 64 ways of doing each
 # write whole or not at all. The commit must set both pending and hold, or neither.
 def handshake_apb(c):
-    c.timeout_k = 600
+    c.timeout_k = 1000
     c.start()
     c.weights(0)
     # The third batch resets both domains together.
@@ -744,6 +744,7 @@ def handshake_apb(c):
         c.read(ANCHOR + 4, anchor_word(*RESET_ANCHORS[1]))
         c.read(ANCHOR + 12, anchor_word(*RESET_ANCHORS[3]))
     c.read(CORE, 0, 0xFF00FF00)
+    commit_start_part(c, 4, 54)
     c.end()
     return c
 
@@ -1476,6 +1477,53 @@ def reacquire_part(c, target, template):
                            head.biases)
         assert later != kept, f"reacquire: frame {k + 1} hides a write-back kept"
     assert LAST_POSITION & set(NUMBERS[tuple(c.frames[first + 2][2])]), "reacquire: no last-position anchor kept"
+
+
+# COMMIT written so that it lands within a few clk cycles of a pointwise start. The last beats of
+# each search are held from an apb_pclk edge for one clk cycle less than in the attempt before, so
+# the start moves one cycle earlier against the CTRL write, whose apb_pclk edge stays put. A commit
+# that lands before the start is taken by it, and one that lands in its cycle or later stays
+# pending for the next start. The pending bit after each start must agree with the frames, and the
+# attempts must reach both outcomes.
+COMMIT_STRIDES = [6, 9, 7, 10, 5]
+COMMIT_STALLS = range(38, 33, -1)
+COMMIT_WAIT_PCLK = 2733
+
+
+def commit_start_part(c, group, first_bit):
+    c.op(CORE_ASSERT, 64, len(c.frames), len(c.frames), 0)
+    c.op(CORE_RELEASE)
+    c.head.core_reset()
+    c.poll(STATUS, 0, 1)
+    c.gaps(0, 1)
+    c.ready(READY_ALWAYS)
+    c.send_template(0, 12)
+    option = c.option(group, 1 << len(COMMIT_STRIDES))
+    for k, (stride, stall) in enumerate(zip(COMMIT_STRIDES, COMMIT_STALLS)):
+        c.wait_frames(len(c.frames))
+        c.write(STRIDE, stride)
+        search = c.send_search(0, 12, 0, model=False)
+        c.op(WAIT_BEATS_IN, search, 1700)
+        c.op(STALL_ALIGNED, stall)
+        c.wait_pclk(COMMIT_WAIT_PCLK)
+        c.write(CTRL, 1, model=False)
+        c.read_either(CORE, 1, 0, 1, record=first_bit + k)
+        c.head.packet(search_tuser(0), LIB.search(12, 0))
+        if set(c.choice) <= {group} and not c.head.commit_pending:
+            taken, pending = copy.deepcopy(c.head), copy.deepcopy(c.head)
+            taken.apb_write(CTRL, 1)
+            assert taken.frame_start().beats != pending.frame_start().beats, f"commit at start: attempt {k} hides"
+        if option >> k & 1:
+            c.head.apb_write(CTRL, 1)
+            c.run_frames(group)
+        else:
+            job = c.start_frame()
+            c.head.apb_write(CTRL, 1)
+            c.finish_frame(job, group)
+    c.op(PIN, group, 0, len(COMMIT_STRIDES), first_bit)
+    c.op(CHECK_SPLIT, first_bit, len(COMMIT_STRIDES))
+    c.wait_frames(len(c.frames))
+    c.read(STRIDE, COMMIT_STRIDES[-1])
 
 
 CASE_BUILDERS = {

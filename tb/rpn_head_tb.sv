@@ -41,6 +41,8 @@ module rpn_head_tb;
   localparam logic [7:0] OP_WRITE_WAITING_ARESET = 8'h40;
   localparam logic [7:0] OP_WRITE_CRESET_EITHER  = 8'h41;
   localparam logic [7:0] OP_ACCESS_AFTER_CRESET  = 8'h42;
+  localparam logic [7:0] OP_STALL_ALIGNED        = 8'h43;
+  localparam logic [7:0] OP_CHECK_SPLIT          = 8'h44;
 
   localparam int POOL_WORDS   = 131072;
   localparam int SCRIPT_WORDS = 16384;
@@ -724,6 +726,28 @@ module rpn_head_tb;
                      address, edge_index, read_data, data));
   endtask
 
+  // The stream is held from an apb_pclk edge for a chosen number of clk cycles, so that the frame
+  // timing behind it keeps a known clk offset from the APB accesses that follow.
+  task automatic stall_aligned(input int unsigned length);
+    @(posedge apb_pclk);
+    stall_until = cycle + longint'(length);
+  endtask
+
+  // A timing sweep must reach both outcomes, or it no longer brackets the event that it aims at.
+  task automatic check_split(input int first, input int count);
+    int done;
+    done = 0;
+    for (int i = first; i < first + count; i++) begin
+      if (!outcome_known[i])
+        fail($sformatf("outcome %0d of the sweep unknown", i));
+      done += int'(outcome_done[i]);
+    end
+    $display("sweep of outcomes %0d to %0d: %0d of %0d done", first, first + count - 1, done, count);
+    if (done == 0 || done == count)
+      fail($sformatf("sweep of outcomes %0d to %0d gave %0d of %0d done, so it misses the event that it aims at",
+                     first, first + count - 1, done, count));
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (timeout_cycles > 0 && cycle > timeout_cycles) begin
@@ -1217,6 +1241,12 @@ module rpn_head_tb;
           flush_request = 1'b0;
           access_after_core_reset(!arg_a[19], arg_a[11:0], arg_b, arg_c, arg_d);
         end
+
+        OP_STALL_ALIGNED:
+          stall_aligned(arg_a);
+
+        OP_CHECK_SPLIT:
+          check_split(arg_a, arg_b);
 
         default: begin
           $display("BENCH FAIL: unknown script operation %02h at step %0d", code, step);
