@@ -24,6 +24,7 @@ WRITE, READ, READ_EITHER, READ_COND, POLL, WEIGHTS, SET_GAPS, SET_READY = range(
 STALL, CORE_ASSERT, CORE_RELEASE, APB_RESET, BOTH_ASSERT, BOTH_RELEASE = range(16, 22)
 WRITE_ARESET, WRITE_CRESET, PIN, MAP, RANDOM_WAIT, CHECK_HELD, BACKGROUND, CHECK_TAKEN = range(22, 30)
 CHECK_PROMPT, CHECK_OPTION, MEASURE_WRITE, USER_ALL, CHECK_RACE = range(31, 36)
+WRITE_WAITING_ARESET, WRITE_CRESET_EITHER, ACCESS_AFTER_CRESET, STALL_ALIGNED, CHECK_SPLIT = range(0x40, 0x45)
 HEADER = 0xFE
 SCRIPT_MAGIC = 0x52504E54
 
@@ -435,6 +436,7 @@ def interleave(c):
 
     c.wait_frames(len(c.frames))
     c.read(CORE, 0xFF << 8)
+    reacquire_part(c, 6, 8)
     c.end()
     return c
 
@@ -443,7 +445,7 @@ def interleave(c):
 # search region in turn, and then s_axis: a template for the bank of the waiting frame must stay
 # at its header. A long s_axis stall in mid-packet delays the first correlation.
 def backpressure(c):
-    c.timeout_k = 700
+    c.timeout_k = 900
     c.start()
     c.ready(READY_NEVER)
     c.write(CTRL, 2)
@@ -469,6 +471,7 @@ def backpressure(c):
     c.wait_frames(len(c.frames))
     c.op(CHECK_TAKEN, held)
     c.read(CORE, 0x0D << 8)
+    waiting_start_part(c)
     c.end()
     return c
 
@@ -564,6 +567,7 @@ def core_reset(c):
     c.run_frames()
     c.wait_frames(len(c.frames))
     resume_part(c, 3, 18)
+    first_access_part(c)
     c.end()
     return c
 
@@ -610,6 +614,7 @@ def apb_reset(c):
     c.read(STRIDE, 9)
     c.wait_frames(len(c.frames))
     c.read(CORE, (0x42 << 8))
+    waiting_write_part(c, 1, 8, 6, 9)
     c.end()
     return c
 
@@ -707,7 +712,7 @@ def trial_writes(word, memory):
 # Six weight trials share one frame, whose proposals must match one of the 64 ways of doing each
 # write whole or not at all. The commit must set both pending and hold, or neither.
 def handshake_apb(c):
-    c.timeout_k = 600
+    c.timeout_k = 1000
     c.start()
     c.weights(0)
     # The third batch resets both domains together.
@@ -772,6 +777,7 @@ def handshake_apb(c):
         c.read(ANCHOR + 4, anchor_word(*RESET_ANCHORS[1]))
         c.read(ANCHOR + 12, anchor_word(*RESET_ANCHORS[3]))
     c.read(CORE, 0, 0xFF00FF00)
+    commit_start_part(c, 4, 54)
     c.end()
     return c
 
@@ -779,7 +785,7 @@ def handshake_apb(c):
 # DR-4 on the core side: a core reset of minimum length at each clk offset of a weight write.
 # pslverr tells whether the write was done, and the frame after each batch of six confirms it.
 def handshake_core(c):
-    c.timeout_k = 700
+    c.timeout_k = 800
     c.start()
     c.weights(0)
     # 1-cycle steps where the core's answer changes from pslverr to done
@@ -821,6 +827,8 @@ def handshake_core(c):
         c.read(STRIDE, 8)
         c.read(CTRL, 0)
         c.read(CORE, 0)
+    write_sweep_part(c, 5, 40)
+    lane_reset_part(c)
     c.end()
     return c
 
@@ -1321,6 +1329,355 @@ def resume_part(c, target, template):
         c.wait_frames(len(c.frames))
         c.read(CORE, core_value(c.head))
     c.op(USER_ALL, 0)
+
+
+# TIMING CASES OF REQUESTS THAT MEET
+
+# A copy of the case's model runs its first queued frames, takes the writes and runs one more
+# frame. A word is seen when that frame differs from the one without the writes.
+def frames_around(head, before, writes):
+    trial = copy.deepcopy(head)
+    for _ in range(before):
+        trial.run_next_frame()
+    for address, data in writes:
+        trial.apb_write(address, data)
+    return trial.run_next_frame()[1]
+
+
+def word_seen(head, before, words):
+    for word in words:
+        writes = trial_writes(word, head.memory)
+        if frames_around(head, before, writes) != frames_around(head, before, []):
+            return word
+    raise AssertionError("no weight word changes the frame")
+
+
+def frame_with_box_switch(template, search, old_box, new_box, switch, config, weights, biases):
+    head = RpnHead()
+    head.packet(template_tuser(0), LIB.template(template))
+    head.packet(search_tuser(0), LIB.search(*search))
+    job = head.frames[0]
+    plane = rm.requantize(rm.correlate(job.search, job.template), job.requant)
+    v = rm.pointwise(plane, weights, biases, config.pw_shift)
+    candidates = []
+    for p, row in enumerate(v):
+        oy, ox = divmod(p, rm.OUTPUT)
+        box = old_box if p < switch else new_box
+        for a in range(rm.ANCHORS):
+            candidates.append(rm.decode_anchor(row, a, ox, oy, box, config))
+    return [rm.pack_proposal(final, box) for final, _, box in rm.best_eight(candidates)]
+
+
+# A lane 3 write opens 2,000 cycles into the pointwise phase of the first frame, under traffic,
+# and waits for the memory. A 4-cycle APB reset withdraws it. The word is still written, so the
+# second frame must use it, and the STRIDE write made in the first cycle after the reset must wait
+# for it and then take effect.
+def waiting_write_part(c, first_target, first_template, second_target, second_template):
+    c.wait_frames(len(c.frames))
+    c.send_search(first_target, first_template, 1)
+    marker = c.send_search(second_target, second_template, 0)
+    word = word_seen(c.head, 1, list(range(rm.BIAS_WORD, 128)) + list(range(rm.BIAS_WORD)))
+    writes = trial_writes(word, c.head.memory)
+    for address, data in writes[:3]:
+        c.write(address, data)
+    address, data = writes[3]
+    c.op(WRITE_WAITING_ARESET, address | STRIDE << 12, data, marker, 16)
+    job = c.start_frame()
+    c.head.apb_write(address, data)
+    c.head.apb_write(STRIDE, 16)
+    c.finish_frame(job)
+    c.read(STRIDE, 16)
+    c.read(ID, ID_VALUE)
+    c.run_frames()
+    c.wait_frames(len(c.frames))
+    c.read(CORE, core_value(c.head))
+
+
+# Weight writes after a correlation's last read, while its pointwise start waits. Under HOLD the
+# last 16 words of a new set are written once the marker header shows that the correlation is done,
+# and the frame must use the whole new set. Behind a stalled m_axis, with the output buffer and the
+# sorter full, one bias word is written in the same window, and the third frame must use it. The
+# marker is a search for target 7, which has no template, so it is dropped.
+def waiting_start_part(c):
+    c.ready(READY_ALWAYS)
+    c.wait_frames(len(c.frames))
+    old_memory = list(c.head.memory)
+    new_memory = LIB.weight_words[1]
+    writes = rm.weight_writes(new_memory)
+    split = 112
+    c.write(CTRL, 2)
+    c.send_search(0, 3, 0)
+    marker = c.send_search(7, 3, 0)
+    for address, data in writes[:4 * split]:
+        c.write(address, data)
+    c.op(WAIT_BEATS_IN, marker, 1)
+    for address, data in writes[4 * split:]:
+        c.write(address, data)
+    c.write(CTRL, 1)
+    box = c.head.boxes[0]
+    c.run_frames()
+    beats = c.frames[-1][2]
+    mixes = [(new_memory[:split] + old_memory[split:], "the last words old")]
+    mixes.append((new_memory[:rm.BIAS_WORD] + old_memory[rm.BIAS_WORD:], "old biases"))
+    mixes.append((old_memory[:rm.BIAS_WORD] + new_memory[rm.BIAS_WORD:], "old weights"))
+    for memory, mix in mixes:
+        weights, biases = rm.unpack_weights(memory)
+        assert beats != frame_alone(3, (3, 0), box, c.head.active, weights, biases), f"held start: frame hides {mix}"
+    c.wait_frames(len(c.frames))
+
+    # stalled m_axis
+    c.ready(READY_NEVER)
+    c.send_search(0, 3, 1)
+    c.send_search(2, 4, 0)
+    c.send_search(0, 3, 0)
+    marker = c.send_search(7, 3, 0)
+    c.op(WAIT_BEATS_IN, marker, 1)
+    word = word_seen(c.head, 2, range(rm.BIAS_WORD, 128))
+    writes = trial_writes(word, c.head.memory)
+    c.run_frames(count=2)
+    for address, data in writes:
+        c.write(address, data)
+    c.wait_clk(3000)
+    c.ready(READY_ALWAYS)
+    c.run_frames()
+    c.wait_frames(len(c.frames))
+    c.read(CORE, core_value(c.head))
+
+
+# A core reset of minimum length after lane 0, 1 and 2 of three words, with the other lanes
+# written after it. Each lane 3 write must fail and leave its word, so the first frame uses the old
+# words. A fourth word gets lanes 0, 1 and 3 after a core reset, with lane 2 left out, which must
+# fail too. The same words written whole then succeed, and the second frame uses them. Each word
+# is one whose new value, and whose part word (the lanes that the reset cleared or that were
+# left out read as zero), would show in the first frame.
+def part_word(word, memory, pair):
+    new = trial_value(word, memory[word])
+    lanes = (0, 1, 3) if pair == 3 else range(pair + 1, 4)
+    return sum((new >> (32 * lane) & MASK) << (32 * lane) for lane in lanes)
+
+
+_lane_words = {}
+
+
+def lane_reset_words(memory):
+    key = tuple(memory)
+    if key not in _lane_words:
+        old = trial_frame(memory, 13, 1)
+        words = []
+        for word in list(range(rm.BIAS_WORD, 128)) + list(range(rm.BIAS_WORD)):
+            pair = len(words)
+            trial, part = list(memory), list(memory)
+            trial[word] = trial_value(word, memory[word])
+            part[word] = part_word(word, memory, pair)
+            if trial_frame(trial, 13, 1) != old and trial_frame(part, 13, 1) != old:
+                words.append(word)
+            if len(words) == 4:
+                break
+        _lane_words[key] = words
+    return _lane_words[key]
+
+
+def lane_reset_part(c):
+    c.poll(STATUS, 0, 1)
+    memory = list(c.head.memory)
+    words = lane_reset_words(memory)
+    for pair, word in enumerate(words[:3]):
+        writes = trial_writes(word, memory)
+        for address, data in writes[:pair + 1]:
+            c.write(address, data)
+        c.op(CORE_ASSERT, 64, len(c.frames), len(c.frames), 0)
+        c.op(CORE_RELEASE)
+        c.head.core_reset()
+        c.poll(STATUS, 0, 1)
+        for address, data in writes[pair + 1:3]:
+            c.write(address, data)
+        c.write(*writes[3], error=1)
+    writes = trial_writes(words[3], memory)
+    c.op(CORE_ASSERT, 64, len(c.frames), len(c.frames), 0)
+    c.op(CORE_RELEASE)
+    c.head.core_reset()
+    c.poll(STATUS, 0, 1)
+    c.write(*writes[0])
+    c.write(*writes[1])
+    c.write(*writes[3], error=1)
+    assert c.head.memory == memory
+    c.send_template(0, 13)
+    c.send_search(0, 13, 1)
+    c.run_frames()
+    c.wait_frames(len(c.frames))
+
+    for word in words:
+        for address, data in trial_writes(word, memory):
+            c.write(address, data)
+    c.send_search(0, 13, 1)
+    c.run_frames()
+    c.wait_frames(len(c.frames))
+
+
+# A core reset asserted in each of the six clk cycles around the memory write of a lane 3 write,
+# for six words that one frame tells apart. OKAY must leave the new word, and pslverr the old or
+# the new one. The generator checks that the mixed word of a staging register cleared in the
+# write cycle (new lane 3, lanes 0 to 2 zero) would match none of the 64 outcomes.
+WRITE_SWEEP = range(16, 22)
+
+
+def write_sweep_part(c, group, first_bit):
+    memory = list(c.head.memory)
+    words = choose_trials(memory, 13, 0, [])
+    option = c.option(group, 64)
+    for k, (word, offset) in enumerate(zip(words, WRITE_SWEEP)):
+        c.poll(STATUS, 0, 1)
+        writes = trial_writes(word, memory)
+        for address, data in writes[:3]:
+            c.write(address, data, model=False)
+        address, data = writes[3]
+        c.op(WRITE_CRESET_EITHER, address | (first_bit + k) << 12, data, offset, 64)
+        if option >> k & 1:
+            for address, data in writes:
+                c.head.apb_write(address, data)
+        c.head.core_reset()
+    c.poll(STATUS, 0, 1)
+    c.send_template(0, 13)
+    c.send_search(0, 13, 0)
+    c.run_frames(group)
+    c.op(PIN, group, 0, 6, first_bit)
+    c.wait_frames(len(c.frames))
+    if not c.choice:
+        outcomes = set()
+        for done in range(64):
+            changed = list(memory)
+            for k, word in enumerate(words):
+                if done >> k & 1:
+                    changed[word] = trial_value(word, memory[word])
+            outcomes.add(trial_frame(changed, 13, 0))
+        for word in words:
+            mixed = list(memory)
+            mixed[word] = trial_value(word, memory[word]) >> 96 << 96
+            assert trial_frame(mixed, 13, 0) not in outcomes, f"write sweep: mixed word {word} hides"
+    for word in words:
+        for address, data in trial_writes(word, memory):
+            c.write(address, data)
+
+
+# Core accesses whose setup phase is sampled at each of the first six apb_pclk edges after rst_n
+# rises, each after its own core reset of minimum length from a random clk phase, in three rounds.
+# STATUS falls within three apb_pclk cycles of the core leaving reset, and an access waits up to
+# four for it, so every one of them must complete with OKAY and take effect.
+FIRST_ACCESSES = [(STRIDE, True), (CORE, False), (PEN_K, True), (PW_SHIFT, False), (WIN_INF, True),
+                  (ANCHOR + 8, False)]
+
+
+def first_access_part(c):
+    for round_index in range(3):
+        for edge, (address, write) in enumerate(FIRST_ACCESSES, 1):
+            value = 20 + 6 * round_index + edge
+            c.head.core_reset()
+            if write:
+                c.head.apb_write(address, value)
+            else:
+                value = c.head.apb_read(address)
+            c.op(ACCESS_AFTER_CRESET, address | (not write) << 19, value, edge, 0)
+            c.read(STATUS, 0)
+            c.read(address, c.head.apb_read(address))
+
+
+# Re-acquisition of target t at three points of its own frame's pointwise phase: at the start (the
+# template is held behind the correlation), about 17,000 cycles in, and about 34,400 cycles in, just
+# before the last position at P = 16. Each frame in flight keeps the box taken at its start for all
+# its anchors, and the next frame of t takes the new initial box. The generator checks that a box
+# switched from the position the template reaches, or a write-back kept, would show.
+REACQUIRE_BOXES = [(20000, 45000, 900, 1500), (50000, 12000, 2000, 700), (33000, 33000, 600, 2400)]
+REACQUIRE_SEARCHES = [0, 0, 2, 0]
+REACQUIRE_DELAYS = [63580 + 17000, 63580 + 34400 - 17000]
+REACQUIRE_SWITCHES = [(1, 2), (142, 150), (287, 288)]
+
+
+def reacquire_part(c, target, template):
+    c.gaps(0, 1)
+    c.ready(READY_ALWAYS)
+    c.wait_frames(len(c.frames))
+    head = c.head
+    weights, _ = rm.unpack_weights(head.memory)
+    boxes = [head.boxes[target]] + REACQUIRE_BOXES
+    first = len(c.frames)
+    jobs = []
+    templates = []
+    for k, box in enumerate(REACQUIRE_BOXES):
+        c.send_search(target, template, REACQUIRE_SEARCHES[k], model=False)
+        if k > 0:
+            c.op(WAIT_BEATS_IN, templates[-1], 1)
+            c.wait_clk(REACQUIRE_DELAYS[k - 1])
+        templates.append(c.send(template_tuser(target), LIB.template(template, box), model=False))
+        head.packet(search_tuser(target), LIB.search(template, REACQUIRE_SEARCHES[k]))
+        job = c.start_frame()
+        head.packet(template_tuser(target), LIB.template(template, box))
+        c.finish_frame(job)
+        assert not job.written_back and head.boxes[target] == box
+        jobs.append(job)
+    c.send_search(target, template, REACQUIRE_SEARCHES[3])
+    c.run_frames()
+    c.wait_frames(len(c.frames))
+    c.read(CORE, core_value(head))
+
+    for k, job in enumerate(jobs):
+        search = (template, REACQUIRE_SEARCHES[k])
+        beats = c.frames[first + k][2]
+        for switch in REACQUIRE_SWITCHES[k]:
+            switched = frame_with_box_switch(template, search, boxes[k], boxes[k + 1], switch, head.active, weights,
+                                             head.biases)
+            assert beats != switched, f"reacquire: frame {k} hides a box switched at position {switch}"
+        later = c.frames[first + k + 1][2]
+        kept = frame_alone(template, (template, REACQUIRE_SEARCHES[k + 1]), job.best_box, head.active, weights,
+                           head.biases)
+        assert later != kept, f"reacquire: frame {k + 1} hides a write-back kept"
+    assert LAST_POSITION & set(NUMBERS[tuple(c.frames[first + 2][2])]), "reacquire: no last-position anchor kept"
+
+
+# COMMIT written so that it lands within a few clk cycles of a pointwise start. The last beats of
+# each search are held from an apb_pclk edge for one clk cycle less than in the attempt before, so
+# the start moves one cycle earlier against the CTRL write, whose apb_pclk edge stays put. A commit
+# that lands before the start is taken by it, and one that lands in its cycle or later stays
+# pending for the next start. The pending bit after each start must agree with the frames, and the
+# attempts must reach both outcomes.
+COMMIT_STRIDES = [6, 9, 7, 10, 5]
+COMMIT_STALLS = range(38, 33, -1)
+COMMIT_WAIT_PCLK = 2733
+
+
+def commit_start_part(c, group, first_bit):
+    c.op(CORE_ASSERT, 64, len(c.frames), len(c.frames), 0)
+    c.op(CORE_RELEASE)
+    c.head.core_reset()
+    c.poll(STATUS, 0, 1)
+    c.gaps(0, 1)
+    c.ready(READY_ALWAYS)
+    c.send_template(0, 12)
+    option = c.option(group, 1 << len(COMMIT_STRIDES))
+    for k, (stride, stall) in enumerate(zip(COMMIT_STRIDES, COMMIT_STALLS)):
+        c.wait_frames(len(c.frames))
+        c.write(STRIDE, stride)
+        search = c.send_search(0, 12, 0, model=False)
+        c.op(WAIT_BEATS_IN, search, 1700)
+        c.op(STALL_ALIGNED, stall)
+        c.wait_pclk(COMMIT_WAIT_PCLK)
+        c.write(CTRL, 1, model=False)
+        c.read_either(CORE, 1, 0, 1, record=first_bit + k)
+        c.head.packet(search_tuser(0), LIB.search(12, 0))
+        if set(c.choice) <= {group} and not c.head.commit_pending:
+            taken, pending = copy.deepcopy(c.head), copy.deepcopy(c.head)
+            taken.apb_write(CTRL, 1)
+            assert taken.frame_start().beats != pending.frame_start().beats, f"commit at start: attempt {k} hides"
+        if option >> k & 1:
+            c.head.apb_write(CTRL, 1)
+            c.run_frames(group)
+        else:
+            job = c.start_frame()
+            c.head.apb_write(CTRL, 1)
+            c.finish_frame(job, group)
+    c.op(PIN, group, 0, len(COMMIT_STRIDES), first_bit)
+    c.op(CHECK_SPLIT, first_bit, len(COMMIT_STRIDES))
+    c.wait_frames(len(c.frames))
+    c.read(STRIDE, COMMIT_STRIDES[-1])
 
 
 CASE_BUILDERS = {

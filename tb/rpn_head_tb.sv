@@ -38,6 +38,13 @@ module rpn_head_tb;
   localparam logic [7:0] OP_CHECK_RACE  = 8'h23;
   localparam logic [7:0] OP_HEADER      = 8'hFE;
 
+  // timing cases of requests that meet
+  localparam logic [7:0] OP_WRITE_WAITING_ARESET = 8'h40;
+  localparam logic [7:0] OP_WRITE_CRESET_EITHER  = 8'h41;
+  localparam logic [7:0] OP_ACCESS_AFTER_CRESET  = 8'h42;
+  localparam logic [7:0] OP_STALL_ALIGNED        = 8'h43;
+  localparam logic [7:0] OP_CHECK_SPLIT          = 8'h44;
+
   localparam int POOL_WORDS   = 131072;
   localparam int SCRIPT_WORDS = 16384;
   localparam int EXPECT_WORDS = 16384;
@@ -778,6 +785,118 @@ module rpn_head_tb;
     apb_reset_active = 1'b0;
   endtask
 
+  // REQUESTS THAT MEET A RESET OR A START
+
+  // The lane 3 write opens 2,000 cycles after the header of packet, which is taken as a pointwise
+  // phase starts, so it waits for the phase's last read. An APB reset withdraws it. The access made
+  // in the first cycle after that reset must wait for the weight write and then complete on its
+  // own acknowledge.
+  task automatic waiting_write_with_apb_reset(input logic [11:0] address, input logic [31:0] data,
+                                              input int unsigned packet, input logic [11:0] next_address,
+                                              input logic [31:0] next_data);
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    logic aborted;
+    longint start;
+    longint waited;
+
+    wait (packet_taken[packet]);
+    start = header_cycle[packet];
+    repeat (2000) @(posedge clk);
+    align_apb();
+    fork
+      apb_access(1'b1, address, data, read_data, error, waits, aborted);
+      begin
+        repeat (8) @(posedge apb_pclk);
+        apb_reset_pulse(4);
+      end
+    join
+    if (!aborted)
+      fail($sformatf("weight write %03h completed %0d clk cycles into a pointwise phase", address, cycle - start));
+    apb_checked(1'b1, next_address, next_data, 0, read_data, error);
+    waited = cycle - start;
+    $display("write %03h after an APB reset withdrew weight write %03h: done %0d clk cycles after the pointwise start",
+             next_address, address, waited);
+
+    // the phase takes 554,880 / P cycles, P from 12 to 16
+    if (waited < 554880 / 16 || waited > 554880 / 12 + 200)
+      fail($sformatf("write %03h after the withdrawn weight write %03h: done %0d clk cycles after the pointwise start",
+                     next_address, address, waited));
+  endtask
+
+  // A lane 3 write that fails at a core reset may already have written its word, so pslverr leaves
+  // the outcome open and only OKAY pins the word to its new value.
+  task automatic write_with_core_reset_either(input logic [11:0] address, input logic [31:0] data, input int offset,
+                                              input int bit_index, input int length);
+    write_with_core_reset(address, data, offset, bit_index, length);
+    if (!outcome_done[bit_index])
+      outcome_known[bit_index] = 1'b0;
+  endtask
+
+  // Core reset of minimum length from a random clk phase, with an access whose setup phase is
+  // sampled at the chosen apb_pclk edge after rst_n rises. For the first edge the setup phase
+  // starts before the release when the release comes late in its apb_pclk cycle.
+  task automatic access_after_core_reset(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                         input int edge_index, input int error_expected);
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    logic aborted;
+    real release_time;
+
+    repeat (next_random() % 32) @(posedge clk);
+    fork
+      core_reset_pulse(64);
+      begin
+        @(posedge clk);
+        #0.1;
+        release_time = $realtime + 64 * period_ns;
+
+        // last apb_pclk edge before the release
+        @(posedge apb_pclk);
+        while ($realtime + 10.0 <= release_time)
+          @(posedge apb_pclk);
+
+        repeat (edge_index - 1) @(posedge apb_pclk);
+        apb_access(write, address, data, read_data, error, waits, aborted);
+      end
+    join
+
+    $display("%s %03h opened at apb_pclk edge %0d after rst_n rose: pslverr %0d after %0d wait states",
+             write ? "write" : " read", address, edge_index, error, waits);
+    if (aborted)
+      fail($sformatf("access to %03h after a core reset dropped", address));
+    else if (error_expected != 2 && error != error_expected[0])
+      fail($sformatf("access to %03h opened at apb_pclk edge %0d after rst_n rose: pslverr %0d, expected %0d",
+                     address, edge_index, error, error_expected));
+    else if (!write && !error && read_data != data)
+      fail($sformatf("read of %03h opened at apb_pclk edge %0d after rst_n rose gave %08h, expected %08h",
+                     address, edge_index, read_data, data));
+  endtask
+
+  // The stream is held from an apb_pclk edge for a chosen number of clk cycles, so that the frame
+  // timing behind it keeps a known clk offset from the APB accesses that follow.
+  task automatic stall_aligned(input int unsigned length);
+    @(posedge apb_pclk);
+    stall_until = cycle + longint'(length);
+  endtask
+
+  // A timing sweep must reach both outcomes, or it no longer brackets the event that it aims at.
+  task automatic check_split(input int first, input int count);
+    int done;
+    done = 0;
+    for (int i = first; i < first + count; i++) begin
+      if (!outcome_known[i])
+        fail($sformatf("outcome %0d of the sweep unknown", i));
+      done += int'(outcome_done[i]);
+    end
+    $display("sweep of outcomes %0d to %0d: %0d of %0d done", first, first + count - 1, done, count);
+    if (done == 0 || done == count)
+      fail($sformatf("sweep of outcomes %0d to %0d gave %0d of %0d done, so it misses the event that it aims at",
+                     first, first + count - 1, done, count));
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (timeout_cycles > 0 && cycle > timeout_cycles) begin
@@ -1289,6 +1408,29 @@ module rpn_head_tb;
 
         OP_CHECK_RACE:
           check_race(arg_a, arg_b, arg_c[31:16], arg_c[15:0], arg_d[31:16], arg_d[15:0]);
+
+        OP_WRITE_WAITING_ARESET:
+          waiting_write_with_apb_reset(arg_a[11:0], arg_b, arg_c, arg_a[23:12], arg_d);
+
+        OP_WRITE_CRESET_EITHER: begin
+          reset_next_frame = frames_done;
+          reset_min_done = frames_done;
+          flush_request = 1'b0;
+          write_with_core_reset_either(arg_a[11:0], arg_b, int'(signed'(arg_c)), arg_a[17:12], arg_d);
+        end
+
+        OP_ACCESS_AFTER_CRESET: begin
+          reset_next_frame = frames_done;
+          reset_min_done = frames_done;
+          flush_request = 1'b0;
+          access_after_core_reset(!arg_a[19], arg_a[11:0], arg_b, arg_c, arg_d);
+        end
+
+        OP_STALL_ALIGNED:
+          stall_aligned(arg_a);
+
+        OP_CHECK_SPLIT:
+          check_split(arg_a, arg_b);
 
         default: begin
           $display("BENCH FAIL: unknown script operation %02h at step %0d", code, step);
