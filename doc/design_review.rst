@@ -183,3 +183,72 @@ Five mutants survived the bench of the first full pass. Each case below was aime
      - No test. The first changes power only. Every register behind the gate has its own enable or is drained before the gate closes, and the bench may not reach into the design or bind to the gate cells, so no bench check sees it. The second toggles ``record_last`` on every decoder clock between the record and its use, 18 times, so the value read is unchanged and no output can change. Both stay listed as survivors.
      - mutant check (both survive)
 
+Review of the changes before RTL freeze
+---------------------------------------
+
+Three changes came after the plan was reviewed: the configuration registers moved into the core domain behind the four-phase handshake, the search region was spread over all eight banks, and the pointwise datapath was made to serve P = 12 as well as 16. The requirements and the changed parts of the plan and the interface went to one reviewer who had no part in them, who worked cases through them for about ten minutes and reported six serious faults. The bank mapping, the P = 12 byte offsets and the throughput figures were walked through and gave no fault. Each test below was seen to fail with the fault that it targets put into a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - FR-1
+     - A lane 3 weight write issued during a pointwise phase waits for the memory, and an APB reset withdraws its request. The next core access (a ``STRIDE`` write) raises a new request while the core still waits, so when the weight write is done its acknowledge would answer the ``STRIDE`` write, which would complete with OKAY and never be done.
+     - serious
+     - Already handled. The core marks a request that falls while its access runs as withdrawn, writes the word without an acknowledge, and takes the next request after it. The specification now says that the first core access after such an APB reset waits for the earlier write, up to 554,880 / P + 1 cycles.
+     - ``+test=apb_reset``, last part: a lane 3 write 2,000 cycles into a pointwise phase under traffic, withdrawn by a 4-cycle APB reset. The ``STRIDE`` write made in the first cycle after the reset completes after the phase's last read and reads back 16, and the next frame uses the word. Fault: an acknowledge without the withdrawn condition fails ``apb_reset`` (``read of 020 gave 00000009, expected 00000010``).
+   * - FR-2
+     - The plan loads the biases during a correlation. A weight write that completes after the correlation's last read, while the pointwise start waits on ``HOLD`` or on a stalled ``m_axis``, would mark the biases, the start would wait for them and the load for the next correlation, so the head would hang.
+     - serious
+     - Already handled. The bias load starts whenever the biases are marked and no pointwise phase or weight write uses the banks, which includes the wait before a pointwise start. The plan and the specification now say so.
+     - ``+test=backpressure``, last part: the last 16 words of a new set written after the correlation's last read under ``HOLD``, and one bias word written after a correlation's end behind a stalled ``m_axis`` with the output buffer and sorter full. Each frame uses the new weights and biases whole. Fault: a bias load limited to correlations hangs both halves (watchdog), and ``workload``, ``apb_reset`` and ``reload`` too.
+   * - FR-3
+     - A core reset between the lane writes of a weight word clears the staging word. Lanes 2 and 3 written after it then store a word with lanes 0 and 1 zero, and every response is OKAY, so software cannot tell.
+     - serious
+     - Fixed. A lane 3 write goes to the memory only when lanes 0, 1 and 2 were each written since the last lane 3 write and the last core reset; otherwise it completes with ``apb_pslverr`` = 1 and writes nothing.
+     - ``+test=handshake_core``, last part: a 64-cycle core reset after lane 0, 1 and 2 of three words, the other lanes written after it, and a fourth word with lanes 0, 1 and 3 after a core reset. Each lane 3 write answers pslverr and the next frame shows the old words; the words written whole then show in the frame after. Faults: ``weight_req`` without the lane condition fails ``handshake_core``; lane 2 marked written by the reset (a surviving mutant) fails it too.
+   * - FR-4
+     - The specification said that an access meeting a core reset completes with ``apb_pslverr`` = 1 and has no effect. A lane 3 write whose memory write happens just before the reset acts is answered with pslverr, because the APB side sees the core in reset before the acknowledge, but the word holds the new value.
+     - serious
+     - Specification corrected. A lane 3 write that fails in a core reset may have written its word, which holds the old or the new value, so software writes it again. A core register access that fails so has no effect.
+     - ``+test=handshake_core``, sixth batch: ``rst_n`` asserted 16 to 21 cycles after the setup phase of six lane 3 writes. OKAY pins the new word, pslverr allows either, and a word with cleared staging lanes matches no outcome. Faults: a write dropped in the reset cycle but acknowledged, and a staging word cleared in the write cycle, fail the batch.
+   * - FR-5
+     - The specification failed core accesses "while ``clk`` is in reset", but the APB side learns of the reset through a synchronizer, so an access in the first ``apb_pclk`` cycles after the release could fail, and ``STATUS`` lags the core by up to three cycles.
+     - serious
+     - Specification corrected to the APB view, as the RTL behaves: an access whose access phase falls while ``STATUS`` bit 0 reads 1 fails, and one that opens then waits up to four ``apb_pclk`` cycles for it to fall and then completes normally.
+     - ``+test=core_reset``, last part: three rounds of core accesses opened at each of ``apb_pclk`` edges 1 to 6 after ``rst_n`` rises, each after its own 64-cycle reset from a random ``clk`` phase. All complete with OKAY and take effect. Faults: a wait of one cycle, or none, for ``STATUS`` fails ``core_reset``.
+   * - FR-6
+     - A template for ``t`` is taken during the pointwise phase of a frame of ``t``. The specification said that the new box applies at once, so positions before the template's last beat would be scored against the old box and the rest against the new one.
+     - serious
+     - Already handled. The frame's box is taken at its pointwise start with its target and count. The specification now says that the frame in flight keeps that box for all its anchors and that the new box applies from the next frame of ``t``.
+     - ``+test=interleave``, last part: templates for target 6 taken at the pointwise start, about 17,000 cycles in and about 34,400 cycles in. Each frame keeps its start box, its write-back is dropped and the next frame uses the new box. Fault: a decoder box that follows the live target box fails all three frames.
+   * - FR-7
+     - A ``COMMIT`` write that lands in the cycle of a pointwise start has no stated outcome. If the start's clear won, the commit would be lost.
+     - minor
+     - Already handled: the write's set wins. The specification now says that the start takes the set of an earlier pending commit and that this commit stays pending for the next start.
+     - ``+test=handshake_apb``, last part: five ``COMMIT`` writes moved one cycle at a time across a pointwise start. The pending bit after each start agrees with the first frame that uses the new ``STRIDE``, and both outcomes occur. Fault: a commit lost in the start cycle fails ``handshake_apb``.
+   * - FR-8
+     - The plan gave the longest weight write as 34,680 cycles, the P = 16 figure without the write cycle.
+     - minor
+     - Corrected to 554,880 / P + 1 cycles (34,681 at P = 16), in the plan and the integration notes.
+     - none needed
+   * - FR-9
+     - From a random state at power-up, an APB reset alone leaves the request flop at 1 for two ``apb_pclk`` edges, which the core can take as an arbitrary access.
+     - minor
+     - The plan now says that both resets are applied together at power-up, and that an APB reset alone from a random state can leave one arbitrary core access done.
+     - ``+test=both_reset`` (both seeds) applies both resets from a random state
+   * - FR-10
+     - The plan said that at P = 12 the next channel starts in the same cycle as the one that ends. After lane 11 it starts in the next cycle.
+     - minor
+     - Wording corrected.
+     - run r12 (bench at P = 12)
+   * - FR-11
+     - The trial synthesis at P = 16 is 24% over the 48,000 estimate, so the outline must come from the synthesized area.
+     - minor
+     - The floorplan sizes the core from the synthesized cell area at 53%, and the plan states the planned size from RTL freeze.
+     - floorplan check in CI
