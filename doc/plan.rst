@@ -1,7 +1,14 @@
 Plan of rpn_head
 ================
 
-The head is one flat level in ASAP7 with 19 SRAM macros and about 48,000 cells, clocked at 1.06 GHz. A frame runs in two phases, because the plane banks hold one plane. The correlation reads the search and template banks and fills the plane banks, and the pointwise phase reads the plane and weight banks and feeds the decoder and the sorter. The phases are chained by their memory reads only, so each unit drains its own pipeline while the next phase starts. What is seen at the ports and registers is given in Interface of rpn_head, and this note does not repeat it.
+The head is one flat level in ASAP7 with 19 SRAM macros and 59,695 cells, clocked at 1.06 GHz. A frame runs in two phases, because the plane banks hold one plane. The correlation reads the search and template banks and fills the plane banks, and the pointwise phase reads the plane and weight banks and feeds the decoder and the sorter. The phases are chained by their memory reads only, so each unit drains its own pipeline while the next phase starts. What is seen at the ports and registers is given in Interface of rpn_head, and this note does not repeat it.
+
+Size and freeze
+---------------
+
+The requirements estimate the head at about 48,000 cells. The planned size is 59,695 cells at P = 16, 24% over that estimate, which is the project's own synthesis of the frozen RTL (flat Yosys with ABC, LVT, RVT and SLVT cells, before scan, tree and repair). The first synthesis gave 59,987 cells (run r01). We kept P at 16 after measuring P = 12 against it, which gave 59,841 cells against 59,675 in the full synthesis, and 18% less throughput (run r12). No logic was added or removed to reach a size, and the outline follows from the synthesized area (Floorplan).
+
+The RTL is frozen at commit a1feab6, and ``rtl/`` has not changed since. A later change to the RTL needs a reason from a report, a review or a failing test, and the runs and the documents name it.
 
 Pipeline
 --------
@@ -166,7 +173,7 @@ total                                 31,098
 core at 53%                           58,676
 ===================================== ==================
 
-A 3:2 outline of 58,676 um2 is 296.7 x 197.8 um, which we round to 297 x 198 um. Two macro rows of 84 um then leave a band of exactly 30 um. The first synthesis (run r03) gave 7,675 um2 of standard cells, so the core is (7,675 + 24,598) / 0.53 = 60,892 um2, or 302.24 x 201.42 um at 3:2, in a die of 306.56 x 205.74 um. The figures below use the first estimate of 6,500 um2, and the band is 29.6 um wide.
+A 3:2 outline of 58,676 um2 is 296.7 x 197.8 um, which we round to 297 x 198 um. Two macro rows of 84 um then leave a band of exactly 30 um. The synthesis of the frozen RTL gives 7,622 um2 of standard cells, so the floorplan sizes the core at (7,622 + 24,598) / 0.53 = 60,792 um2, which it snaps to sites and rows as 301.97 x 201.42 um (60,822 um2) in a die of 306.29 x 205.74 um (63,015 um2, within the specification's 63,600). The figures below use the first estimate of 6,500 um2, and the band is 29.6 um wide.
 
 Every macro has its pins on one vertical edge on M4, with ``rd_out`` in the lower 37 um, ``wd_in`` from 39 to 76 um and the address, enables and ``clk`` in the top 6 um when placed R0. Only R0, MX, MY and R180 keep the pins on track. The obstructions cover M1 to M4, so M5 to M7 route over the macros.
 
