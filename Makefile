@@ -133,11 +133,13 @@ check-bump-sources-fail: $(B)/bump_sources.txt
 	else echo "check-bump-sources failed on the moved source point, as it must"; fi
 
 # SIGN-OFF
-# The whole run, then the checks that signoff does not make, the clock
-# report on the final SPEF at both corners.
+# The whole run, then the checks that signoff does not make: the clock
+# report on the final SPEF at both corners, the scan shift and four-state
+# reset simulations, and the floorplan check.
 signoff: gds views check-bump-sources
 	signoff run signoff/rpn_head.toml -D build=$(B) --out build/signoff/rpn_head
-	$(MAKE) -k checks BUILD_DIR=$(B) CLOCK_SPEF_SS=$(B)/final/$(TOP).spef CLOCK_SPEF_FF=$(B)/final/$(TOP).spef
+	$(MAKE) -k checks check-floorplan BUILD_DIR=$(B) CLOCK_SPEF_SS=$(B)/final/$(TOP).spef \
+	  CLOCK_SPEF_FF=$(B)/final/$(TOP).spef CLOCK_SOURCE="make signoff of commit $$(git rev-parse --short HEAD)"
 
 # CONTINUOUS INTEGRATION
 ci:
