@@ -21,13 +21,13 @@ The track manager is placed next to the east edge.
 Software must allow for two things in normal operation.
 
 - The weight memory is undefined at power-up, so every weight and bias word is written before the first frame.
-- The memory write of a weight word waits for the pointwise phase in progress. The APB access that writes lane 3 can then take up to 34,680 ``clk`` cycles (about 33 us), and the APB master's time-out must allow for it.
+- The memory write of a weight word waits for the pointwise phase in progress. The APB access that writes lane 3 can then take up to 34,681 ``clk`` cycles (about 33 us), and the APB master's time-out must allow for it. A lane 3 write completes with ``apb_pslverr`` = 1 and writes nothing unless lanes 0 to 2 of the word were written since the last lane 3 write and the last core reset, so a word cut by a core reset is written again from lane 0.
 
 Software sees the following after a core reset alone.
 
 - The staged and active configuration are back at their reset values, and ``HOLD`` and any pending commit are cleared. Software writes the configuration again and commits it.
 - The weights survive, and the biases are reloaded from them before the next frame.
-- While the core is in reset, ``STATUS`` shows it and an access to a core register completes with ``apb_pslverr`` = 1.
+- While the core is in reset, ``STATUS`` shows it and an access to a core register completes with ``apb_pslverr`` = 1. ``STATUS`` follows the core reset through a synchronizer, up to three ``apb_pclk`` cycles late, so software polls it after a core reset before it writes the configuration again.
 
 Clocks, resets and test
 -----------------------
@@ -37,12 +37,14 @@ port                 what the chip provides
 ==================== ================================================================
 ``clk``              1.06 GHz, entering at the middle of the north edge
 ``apb_pclk``         100 MHz, asynchronous to ``clk``
-``rst_n``            active low, synchronized inside, held for the minimum length of
-                     Interface of rpn_head (Resets)
-``apb_presetn``      as ``rst_n``, on ``apb_pclk``. Either reset may be asserted alone.
-``scan_en``          0 in functional mode, 1 to shift
-``test_mode``        0 in functional mode, 1 in test, which bypasses both reset
-                     synchronizers
+``rst_n``            active low, synchronized inside, held for at least 64 ``clk``
+                     cycles
+``apb_presetn``      active low, synchronized inside, held for at least 4
+                     ``apb_pclk`` cycles. Either reset may be asserted alone, but at
+                     power-up both are applied together.
+``scan_en``          0 in ``func``, 1 in ``shift``
+``test_mode``        0 in ``func``, 1 in ``shift``, which bypasses both reset
+                     synchronizers so that the tester drives each reset directly
 ``scan_in[7:0]``     eight chains, shifted at 100 MHz with both clocks pulsed in phase
 ==================== ================================================================
 
@@ -67,7 +69,30 @@ ports                         external delay, each way
 ``apb_*``                     4.5 ns
 ============================= =========================
 
-The scan chains pass through ``SDFHx1`` flops, which have only an inverted output, so a chain inverts once for each flop. The chain lengths come from the scan insertion report, and the tester's patterns must follow them.
+Pins
+~~~~
+
+============ ================================ ===== ==================================================
+edge         ports                            layer place
+============ ================================ ===== ==================================================
+west         ``s_axis_*``                     M4    within the band between the macro rows
+east         ``m_axis_*``                     M4    within the band between the macro rows
+south        ``apb_*``, ``scan_*``,           M5    through the gap in the middle of the south row
+             ``test_mode``, both resets
+north        ``clk``                          M5    middle of the edge, through the north gap
+============ ================================ ===== ==================================================
+
+Scan
+~~~~
+
+There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,111 flops each (8,888 in all). Each chain enters at the south pins through three delay cells, walks its slab of the core from south to north in 10 um bands, and ends with its ``apb_pclk`` flops, so it crosses only from the later clock tree to the earlier one and needs no lockup latch. The order of every chain is written by the stitch stage to ``reports/scan_chains.txt`` in the build folder, first flop first, and the tester's patterns must follow it. The flops are ``SDFHx1``, which has only an inverted output, so a chain inverts once for each flop. Each ``scan_out`` is ANDed with ``test_mode``, so it is low in ``func``.
+
+============ =========== =============
+mode         ``scan_en`` ``test_mode``
+============ =========== =============
+``func``     0           0
+``shift``    1           1
+============ =========== =============
 
 Power
 -----

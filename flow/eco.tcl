@@ -93,6 +93,83 @@ foreach candidate $candidates {
   }
 }
 
+# SETUP BY THRESHOLD SWAP
+# A path that still misses setup at the slow corner gets one cell of its data
+# path moved to the next faster threshold (RVT to LVT, LVT to SLVT), again
+# with the same footprint and pins. Each round tries every cell of the worst
+# path and keeps the swap that raises the endpoint most, if every hold check
+# then still meets the margin, or its value before the ECO where that was
+# lower. The rounds stop when setup has a margin of 5 ps, which covers the
+# difference between this extraction and sign-off's, or no swap helps.
+proc faster_twin {master} {
+  if {[regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} {
+    return ${stem}L
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} {
+    return ${stem}SL
+  }
+  return ""
+}
+
+proc endpoint_slack {endpoint_name} {
+  set path_end [lindex [find_timing_paths -to [sta::find_pin $endpoint_name] -path_delay max -corner slow] 0]
+  return [expr {[$path_end slack] * 1e12}]
+}
+
+set hold_floor [expr {min($hold_margin_ps, [sta::worst_slack_cmd min] * 1e12)}]
+set setup_margin_ps 5.0
+set setup_rounds 60
+for {set round 0} {$round < $setup_rounds} {incr round} {
+  set worst [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+  set slack [expr {[$worst slack] * 1e12}]
+  if {$slack >= $setup_margin_ps} break
+  set endpoint_name [get_full_name [$worst pin]]
+  set end_cell [get_full_name [get_cells -of_objects [$worst pin]]]
+
+  # The data path runs from the endpoint back to the launching flop.
+  set path_cells {}
+  foreach pin [[$worst path] pins] {
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {$name eq $end_cell} continue
+    if {[string match SDFH* [get_name [get_lib_cells -of_objects $cell]]]} break
+    if {$name ni $path_cells} {
+      lappend path_cells $name
+    }
+  }
+
+  set best ""
+  set best_slack $slack
+  foreach name $path_cells {
+    set inst [sta::find_instance $name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set twin [faster_twin $master]
+    if {$twin eq "" || [catch {replace_cell $inst $twin}]} continue
+    set trial [endpoint_slack $endpoint_name]
+    replace_cell $inst $master
+    if {$trial > $best_slack + 0.1} {
+      set best [list $name $master $twin]
+      set best_slack $trial
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: no swap raises setup at %s (%.1f ps)" $endpoint_name $slack]
+    break
+  }
+  lassign $best name master twin
+  replace_cell [sta::find_instance $name] $twin
+  set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {$hold_after < $hold_floor} {
+    replace_cell [sta::find_instance $name] $master
+    puts [format "eco: %s to %s rejected for setup at %s, worst hold %.1f ps" $name $twin $endpoint_name $hold_after]
+    break
+  }
+  lappend swaps [list $name $twin]
+  puts [format "eco: %s to %s, setup at %s %.1f to %.1f ps, worst hold %.1f ps" \
+          $name $twin $endpoint_name $slack $best_slack $hold_after]
+}
+
 set plan [open $build_dir/reports/eco_swaps.txt w]
 foreach swap $swaps {
   puts $plan $swap
