@@ -114,3 +114,31 @@ Each row is one run of the flow on the full design. Setup and hold are worst sla
      - 0 judged
      - 8,903
      - ``r10_hold_eco.rst`` (Clean rebuild)
+   * - r12
+     - synthesis at P = 12 and P = 16 (full design and the pointwise unit alone)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 7,641 at P = 16, 7,662 at P = 12, after synthesis
+     - ``r12_pointwise_p12.rst``
+   * - r13
+     - two clean builds through global placement at 12 threads; rtl check on the placed database
+     - +16.8 (placement estimate, both builds)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,641 after synthesis
+     - ``r13_repeatable_builds_and_names.rst``
+   * - r14
+     - GDS, frozen RTL (commit 41c0c34), ECO stage tried with setup swaps
+     - -23.2 before the ECO, +7.2 after (flow's extraction, SS)
+     - -69.1 before the ECO, 0 after
+     - +4.6 (flow's extraction)
+     - 0
+     - 0 router markers
+     - 7,622 after synthesis
+     - ``r14_frozen_rtl_setup_eco.rst``
+
