@@ -318,6 +318,23 @@ proc gated_mean {gate} {
   return [expr {$total / $count}]
 }
 
+# A net takes a gate only while the slew at every clock pin on it stays
+# within gate_slew_ps in this placement estimate, which reads about 1.4
+# times the routed slew. Without that bound the root net, whose arrival is
+# the earliest, took five gates spread over the die, and its slew at the far
+# gates reached 486 ps at sign-off against a limit of 320 (run r14). With
+# the two gates that it carried in run r10 the estimate was 304 ps.
+proc net_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+set gate_slew_ps 320.0
 foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
   $clock_pin connect $trunk_net
@@ -325,21 +342,29 @@ foreach gate $gates {
   set branch [expr {[gated_mean $gate] - [arrival $gate CLK]}]
   set wanted [expr {$free_mean - $branch}]
   set gate_location [location $clock_pin]
-  set best ""
+  set ranked {}
   foreach net $free_nets {
     set driver [$net getFirstOutput]
     set at [get_property [sta::find_pin "[[$driver getInst] getName]/Y"] arrival_max_rise]
     set cost [expr {abs($at - $wanted) + 0.2 * [distance $gate_location [location $driver]]}]
-    if {$best eq "" || $cost < $best_cost} {
+    lappend ranked [list $cost $net]
+  }
+  set best ""
+  foreach item [lsort -real -index 0 $ranked] {
+    set net [lindex $item 1]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    if {[net_slew $net] <= $gate_slew_ps} {
       set best $net
-      set best_cost $cost
+      break
     }
   }
-  $clock_pin disconnect
-  $clock_pin connect $best
-  estimate_parasitics -placement
-  puts [format "gate %s: branch %.1f ps, wanted %.1f ps, on %s, registers at %.1f ps" \
-    [$gate getName] $branch $wanted [$best getName] [gated_mean $gate]]
+  if {$best eq ""} {
+    error "no clock net takes [$gate getName] within $gate_slew_ps ps of slew"
+  }
+  puts [format "gate %s: branch %.1f ps, wanted %.1f ps, on %s (slew %.1f ps), registers at %.1f ps" \
+    [$gate getName] $branch $wanted [$best getName] [net_slew $best] [gated_mean $gate]]
 }
 
 # DRIVER SIZES
@@ -351,11 +376,19 @@ foreach gate $gates {
   lappend tree_nets {*}[nets_below [[$gate findITerm GCLK] getNet]]
 }
 set resized 0
+# A leaf whose slew reads over leaf_slew_ps gets it as well: four flops of the
+# ingress reached 60.4 ps at TT at sign-off against a limit of 60 (run r14).
+set leaf_slew_ps 45.0
 foreach net $tree_nets {
-  if {[drives_flops $net]} continue
   set loads [expr {[llength [$net getITerms]] - 1}]
   set driver [[$net getFirstOutput] getInst]
-  if {$loads >= 6 && [string match BUF* [[$driver getMaster] getName]]} {
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  if {[drives_flops $net]} {
+    set stronger [expr {[net_slew $net] > $leaf_slew_ps}]
+  } else {
+    set stronger [expr {$loads >= 6}]
+  }
+  if {$stronger} {
     $driver swapMaster [[ord::get_db] findMaster $strong_buffer]
     incr resized
   }
