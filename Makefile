@@ -135,9 +135,10 @@ check-bump-sources-fail: $(B)/bump_sources.txt
 # SIGN-OFF
 # The whole run, then the checks that signoff does not make: the clock
 # report on the final SPEF at both corners, the scan shift and four-state
-# reset simulations, and the floorplan check.
+# reset simulations, and the floorplan check. RECORD=1 writes the run's
+# figures into runs/signoff.csv, which a closing run does.
 signoff: gds views check-bump-sources
-	signoff run signoff/rpn_head.toml -D build=$(B) --out build/signoff/rpn_head
+	signoff run signoff/rpn_head.toml -D build=$(B) --out build/signoff/rpn_head $(if $(RECORD),--record)
 	$(MAKE) -k checks check-floorplan BUILD_DIR=$(B) CLOCK_SPEF_SS=$(B)/final/$(TOP).spef \
 	  CLOCK_SPEF_FF=$(B)/final/$(TOP).spef CLOCK_SOURCE="make signoff of commit $$(git rev-parse --short HEAD)"
 

@@ -318,12 +318,13 @@ proc gated_mean {gate} {
   return [expr {$total / $count}]
 }
 
-# A net takes a gate only while the slew at every clock pin on it stays
+# The root net, whose arrival is the earliest, takes at most two gates, the
+# first two that ask for it, which are the deepest branches. With five gates
+# spread over the die its slew at the far gates reached 486 ps at sign-off
+# against a limit of 320 (run r14); with the two of run r10 it passed. Any
+# net also takes a gate only while the slew at every clock pin on it stays
 # within gate_slew_ps in this placement estimate, which reads about 1.4
-# times the routed slew. Without that bound the root net, whose arrival is
-# the earliest, took five gates spread over the die, and its slew at the far
-# gates reached 486 ps at sign-off against a limit of 320 (run r14). With
-# the two gates that it carried in run r10 the estimate was 304 ps.
+# times the routed slew.
 proc net_slew {net} {
   set worst 0.0
   foreach term [$net getITerms] {
@@ -334,7 +335,9 @@ proc net_slew {net} {
   return $worst
 }
 
-set gate_slew_ps 320.0
+set gate_slew_ps 400.0
+set root_gates_max 2
+set root_gates 0
 foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
   $clock_pin connect $trunk_net
@@ -352,6 +355,7 @@ foreach gate $gates {
   set best ""
   foreach item [lsort -real -index 0 $ranked] {
     set net [lindex $item 1]
+    if {$net eq $trunk_net && $root_gates >= $root_gates_max} continue
     $clock_pin disconnect
     $clock_pin connect $net
     estimate_parasitics -placement
@@ -362,6 +366,9 @@ foreach gate $gates {
   }
   if {$best eq ""} {
     error "no clock net takes [$gate getName] within $gate_slew_ps ps of slew"
+  }
+  if {$best eq $trunk_net} {
+    incr root_gates
   }
   puts [format "gate %s: branch %.1f ps, wanted %.1f ps, on %s (slew %.1f ps), registers at %.1f ps" \
     [$gate getName] $branch $wanted [$best getName] [net_slew $best] [gated_mean $gate]]
