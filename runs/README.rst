@@ -133,12 +133,12 @@ Each row is one run of the flow on the full design. Setup and hold are worst sla
      - 7,641 after synthesis
      - ``r13_repeatable_builds_and_names.rst``
    * - r14
-     - GDS, frozen RTL (commit 41c0c34), ECO stage tried with setup swaps
+     - GDS and full sign-off, frozen RTL (commit 41c0c34, setup ECO of 5c2f2e9): SIGNOFF FAIL on electrical, clocks and record
      - -23.2 before the ECO, +7.2 after (flow's extraction, SS)
      - -69.1 before the ECO, 0 after
      - +4.6 (flow's extraction)
      - 0
-     - 0 router markers
-     - 7,622 after synthesis
+     - 0 judged
+     - 8,950
      - ``r14_frozen_rtl_setup_eco.rst``
 

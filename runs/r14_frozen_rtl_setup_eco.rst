@@ -46,4 +46,17 @@ hold, both corners                  +4.6 ps      +4.6 ps
 swaps                               0            5
 =================================== ============ ===========
 
-Two other faults of the flow showed on this netlist first: the scan stitch lost a flop when it moved a synchronizer stage from a chain's end (fixed in commit e680b93), and the register arrays needed their own mapping for the rtl check (run r13). Not checked here: sign-off itself, which the closing run makes on the same database.
+Sign-off on this database
+-------------------------
+
+With the setup ECO applied (commit 5c2f2e9, ``make signoff`` in the same build folder), sign-off gave SIGNOFF FAIL with 25 checks passing. Setup and hold passed in both modes at every corner (``slack`` 36 of 36, setup +7.2 ps and hold +4.6 ps), as did rtl, equiv, gatesim, drc, lvs, routing, ir and power. Three checks failed::
+
+    FAIL  electrical   slew/func/SS: 5 pins over; worst u_pointwise.u_cg.u_icg_1/CLK 0.486 ns (at most 0.32)
+    FAIL  clocks       slew/func/TT: 60.375 ps (at most 60), u_ingress.write_data[103]$_DFF_P_/CLK; 4 of 8888 pins over
+    FAIL  record       wire_length_um: 5.0761e+05, recorded as 4.9731e+05 (within 9.95e+03)
+
+- Electrical. The tree builder hangs each unit clock gate on the spine net whose arrival suits its branch, with a small cost for distance. The root net, the earliest, took five gates here (r10: two), among them the second gates of the pointwise unit, the sorter and the decoder at the east end, 220 to 270 um from the root buffer. Its 67 fF of wire gave 373 to 486 ps of slew at the gates' clock pins, and made every branch below them late (all sinks 291 to 467 ps in the tree stage's estimate). The root net now takes at most two gates, the first two that ask for it (the deep branches of the correlation array, as in r10), and every net takes a gate only while its estimated slew stays within 400 ps (the placement estimate reads about 1.4 times the routed slew: 701 against 486 ps here). In a trial of the tree stage on this placement the sinks then spread over 252 to 381 ps in the estimate, 85 ps earlier than before at the late end.
+- Clock slew at the leaves. The leaf of the four ingress flops read 54 ps in the placement estimate. A leaf whose estimate is over 45 ps now gets the strong buffer (BUFx24), as the spine nodes with six or more loads already did: eight leaves on this placement.
+- Record. The figures moved with the new RTL and flow, so the closing run records them (``make signoff RECORD=1``).
+
+Two other faults of the flow showed on this netlist first: the scan stitch lost a flop when it moved a synchronizer stage from a chain's end (fixed in commit e680b93), and the register arrays needed their own mapping for the rtl check (run r13).
