@@ -324,7 +324,9 @@ proc gated_mean {gate} {
 # against a limit of 320 (run r14); with the two of run r10 it passed. Any
 # net also takes a gate only while the slew at every clock pin on it stays
 # within gate_slew_ps in this placement estimate, which reads about 1.4
-# times the routed slew.
+# times the routed slew, or spine_slew_ps below the root. Without the
+# second bound nine gates crowded the first spine net, and the last four
+# gated branches arrived 50 to 90 ps after the others.
 proc net_slew {net} {
   set worst 0.0
   foreach term [$net getITerms] {
@@ -336,6 +338,7 @@ proc net_slew {net} {
 }
 
 set gate_slew_ps 400.0
+set spine_slew_ps 150.0
 set root_gates_max 2
 set root_gates 0
 foreach gate $gates {
@@ -359,7 +362,7 @@ foreach gate $gates {
     $clock_pin disconnect
     $clock_pin connect $net
     estimate_parasitics -placement
-    if {[net_slew $net] <= $gate_slew_ps} {
+    if {[net_slew $net] <= ($net eq $trunk_net ? $gate_slew_ps : $spine_slew_ps)} {
       set best $net
       break
     }
@@ -406,7 +409,9 @@ estimate_parasitics -placement
 # LEAF BALANCE
 # A leaf whose registers arrive well ahead of the latest leaf gets a delay
 # buffer ahead of its driver. Only early leaves are padded, so the insertion
-# delay is set by the latest leaf and never grows.
+# delay is set by the latest leaf and grows only through the loads that the
+# pads add to shared parents, about 11 ps in the first round on the frozen
+# RTL. The rounds stop once it has grown by 20 ps.
 proc sink_arrivals {net} {
   set values {}
   foreach term [$net getITerms] {
@@ -434,7 +439,7 @@ for {set round 0} {$round < 3} {incr round} {
   set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
   if {$round == 0} {
     set target $latest
-  } elseif {$latest > $target + 10.0} {
+  } elseif {$latest > $target + 20.0} {
     puts [format "balance stopped: latest leaf %.1f ps, above the target %.1f ps" $latest $target]
     break
   }
