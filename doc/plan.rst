@@ -1,12 +1,12 @@
 Plan of rpn_head
 ================
 
-The head is one flat level in ASAP7 with 19 SRAM macros and 59,695 cells, clocked at 1.06 GHz. A frame runs in two phases, because the plane banks hold one plane. The correlation reads the search and template banks and fills the plane banks, and the pointwise phase reads the plane and weight banks and feeds the decoder and the sorter. The phases are chained by their memory reads only, so each unit drains its own pipeline while the next phase starts. What is seen at the ports and registers is given in Interface of rpn_head, and this note does not repeat it.
+The head is one flat level in ASAP7 with 19 SRAM macros and 59,676 standard cells, clocked at 1.06 GHz. A frame runs in two phases, because the plane banks hold one plane. The correlation reads the search and template banks and fills the plane banks, and the pointwise phase reads the plane and weight banks and feeds the decoder and the sorter. The phases are chained by their memory reads only, so each unit drains its own pipeline while the next phase starts. What is seen at the ports and registers is given in Interface of rpn_head, and this note does not repeat it.
 
 Size and freeze
 ---------------
 
-The requirements estimate the head at about 48,000 cells. The planned size is 59,695 cells at P = 16, 24% over that estimate, which is the project's own synthesis of the frozen RTL (flat Yosys with ABC, LVT, RVT and SLVT cells, before scan, tree and repair). The first synthesis gave 59,987 cells (run r01). We kept P at 16 after measuring P = 12 against it, which gave 59,841 cells against 59,675 in the full synthesis, and 18% less throughput (run r12). No logic was added or removed to reach a size, and the outline follows from the synthesized area (Floorplan).
+The requirements estimate the head at about 48,000 cells. The planned size is 59,676 standard cells at P = 16, 24% over that estimate, which is the project's own synthesis of the frozen RTL (flat Yosys with ABC, LVT, RVT and SLVT cells, before scan, tree and repair), as sign-off counts it. Yosys reports 59,695 cells, the 19 macros included, and our run records count the same way. The first synthesis gave 59,987 cells (run r01). We kept P at 16 after measuring P = 12 against it, which gave 59,841 cells against 59,675 in the full synthesis, and 18% less throughput (run r12). No logic was added or removed to reach a size, and the outline follows from the synthesized area (Floorplan).
 
 The RTL is frozen at commit a1feab6, and ``rtl/`` has not changed since. A later change to the RTL needs a reason from a report, a review or a failing test, and the runs and the documents name it.
 
