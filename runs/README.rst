@@ -141,4 +141,13 @@ Each row is one run of the flow on the full design. Setup and hold are worst sla
      - 0 judged
      - 8,950
      - ``r14_frozen_rtl_setup_eco.rst``
+   * - r15
+     - clean ``make signoff RECORD=1`` of commit 5047a9a, release 1.0: SIGNOFF FAIL on clock slew at TT, SIGNOFF OPEN with it pending
+     - +22.4 (sign-off, SS)
+     - 0
+     - +2.9 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 8,862
+     - ``r15_release.rst``, ``r15_clock_report.txt``
 
