@@ -250,6 +250,138 @@ proc arrival {inst pin} {
   return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
 }
 
+# LEAF DRIVERS TO THEIR REGISTERS
+# The tree builder puts each leaf buffer at a point of its H-tree, not at its
+# registers. Under a unit gate whose registers lie in two far groups (the
+# ingress write data, at the west and east ends of the band) that left 16
+# leaf buffers 21 to 64 um from the middle of their registers, and one leaf
+# with a register 136 um from the rest, so those leaves were long wires on
+# the lower layers and their far clock pins reached 60.4 ps of slew at TT at
+# sign-off against a limit of 60 (run r15). Here a leaf driver more than
+# leaf_offset_um from the median of its registers moves there, with the
+# tree builder's dummy loads on it; a register more than leaf_reach_um from
+# its driver then moves to the nearest leaf of the same tree (the same clock
+# and gate, so no function changes), and the drivers move once more. The
+# long wire goes to the parent, which drives only buffer inputs.
+set leaf_offset_um 10.0
+set leaf_reach_um 30.0
+
+proc is_register {term} {
+  set master [[$term getInst] getMaster]
+  return [expr {[$term isInputSignal] && ([$master isSequential] || [$master isBlock]) &&
+                ![string match ICG* [$master getName]]}]
+}
+
+proc register_count {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    incr count [is_register $term]
+  }
+  return $count
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Leaves of one tree: buffer-driven nets whose loads are registers and the
+# tree builder's dummy loads only.
+proc tree_leaves {root} {
+  set leaves {}
+  foreach net [nets_below $root] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} continue
+    set registers 0
+    set other 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[is_register $term]} {
+        incr registers
+      } elseif {![string match clkload* [[$term getInst] getName]]} {
+        incr other
+      }
+    }
+    if {$registers && !$other} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc center_leaf {net} {
+  global leaf_offset_um
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    if {![is_register $term]} continue
+    lassign [location $term] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [list [median $xs] [median $ys]]
+  set driver [[$net getFirstOutput] getInst]
+  set offset [distance $middle [location [$driver findITerm Y]]]
+  if {$offset <= $leaf_offset_um} {
+    return 0
+  }
+  lassign $middle x y
+  $driver setLocation [dbu $x] [dbu $y]
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [string match clkload* [[$term getInst] getName]]} {
+      [$term getInst] setLocation [dbu $x] [dbu $y]
+    }
+  }
+  puts [format "leaf %s: driver moved %.1f um to the median of its registers" [$net getName] $offset]
+  return 1
+}
+
+set tree_roots [list $trunk_net $apb_net]
+foreach gate $gates {
+  lappend tree_roots [[$gate findITerm GCLK] getNet]
+}
+set moved 0
+set reassigned 0
+foreach root $tree_roots {
+  set leaves [tree_leaves $root]
+  foreach net $leaves {
+    incr moved [center_leaf $net]
+  }
+  set changed {}
+  foreach net $leaves {
+    set here [location [[[$net getFirstOutput] getInst] findITerm Y]]
+    foreach term [$net getITerms] {
+      if {![is_register $term]} continue
+      set pin [location $term]
+      if {[distance $pin $here] <= $leaf_reach_um} continue
+      if {[register_count $net] <= 1} continue
+      set best ""
+      foreach other $leaves {
+        set gap [distance $pin [location [[[$other getFirstOutput] getInst] findITerm Y]]]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $other
+          set best_gap $gap
+        }
+      }
+      if {$best eq $net} continue
+      puts [format "register %s: from leaf %s (%.1f um) to %s (%.1f um)" [[$term getInst] getName] \
+        [$net getName] [distance $pin $here] [$best getName] $best_gap]
+      $term disconnect
+      $term connect $best
+      lappend changed $net $best
+      incr reassigned
+    }
+  }
+  foreach net [lsort -unique $changed] {
+    incr moved [center_leaf $net]
+  }
+}
+puts "$moved leaf driver moves, $reassigned registers moved to a nearer leaf"
+if {$moved || $reassigned} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # SRAM LEAVES
 # Each SRAM clock pin gets its own leaf buffer beside the pin, fed from the
 # parent of the nearest register leaf, so it sits at the registers' depth.
