@@ -216,6 +216,7 @@ The targets are 350 ps of insertion from the ``clk`` port to every flop and SRAM
 - There the spine splits east and west along the band. Trunk and spine route on M6 and M7 at double width and spacing.
 - The unit clock gates (``u_corr.u_cg``, ``u_pointwise.u_cg``, ``u_decode.u_cg``, ``u_sorter.u_cg`` and ``u_ingress.u_cg`` where it exists) sit on the spine at the head of their unit's branch, a copy of the gate for every 800 registers. Each gate hangs on the spine net whose arrival brings its registers nearest the mean of the free registers. The root net takes at most two gates, and any net takes a gate only while its slew stays within bounds, because five gates spread over the die on the root net broke the slew limit at their clock pins (run r14). The ``m_axis`` output register is on the ungated clock.
 - Leaves that arrive 45 ps or more ahead of the latest leaf get a delay buffer at their driver, and slow leaves a stronger driver.
+- Each leaf driver sits at its registers. The tree builder places a leaf buffer at a point of its H-tree, which under a gate whose registers lie in far groups (the ingress write data, at both ends of the band) left leaf buffers up to 64 um from their registers and broke the clock slew limit at TT (run r15). A leaf driver more than 10 um from the median of its registers moves there, a register more than 30 um from its driver moves to the nearest leaf of the same tree, and the long wire goes to the parent, which drives only buffer inputs.
 - The farthest sink is about 84 um down and 150 um along the band from the port.
 - Buffers are LVT of the BUFx12 class. Clock wires are estimated with M5 and M6 resistance, because the platform's default of 51 ohm/um is for the lower layers.
 - The registers on port paths are balanced to the mean arrival, not left early or late at the ends of the spine, because sign-off counts port budgets from the mean arrival and holds port registers close to it.

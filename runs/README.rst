@@ -151,3 +151,12 @@ Each row is one run of the flow on the full design. Setup and hold are worst sla
      - 8,862
      - ``r15_release.rst``, ``r15_clock_report.txt``
 
+   * - r16
+     - clean ``make signoff RECORD=1`` of commit adf32f4 (leaf drivers at their registers): SIGNOFF PASS
+     - +23.2 (sign-off, SS)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 8,863
+     - ``r16_leaf_drivers_signoff.rst``, ``r16_clock_report.txt``
