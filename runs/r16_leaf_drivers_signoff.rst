@@ -30,7 +30,7 @@ Closing run
     before the ECO: setup 4.0 ps, hold -1.8 ps
     after the ECO: setup 8.6 ps, hold 5.1 ps, 2 swaps
 
-Sign-off: ``SIGNOFF PASS rpn_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` (record is not applicable in a run that writes ``runs/signoff.csv``). The project's checks in the same ``make signoff``: clock report all 18 targets met on the final SPEF at SS and FF, scan shift simulation passes on all eight chains (8 x 1,111), four-state reset simulation passes on the RTL, synthesized and routed netlists, floorplan check passes.
+Sign-off: ``SIGNOFF PASS rpn_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` (record is not applicable in a run that writes ``runs/signoff.csv``). A second ``signoff run`` on the same database, in its own output folder and with ``runs/signoff.csv`` as recorded, gave ``SIGNOFF PASS rpn_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, the record check meeting 18 of 18 figures. The project's checks in the same ``make signoff``: clock report all 18 targets met on the final SPEF at SS and FF, scan shift simulation passes on all eight chains (8 x 1,111), four-state reset simulation passes on the RTL, synthesized and routed netlists, floorplan check passes.
 
 ============================== ========================== ==========================
 figure                         r15                        r16

@@ -6,7 +6,7 @@
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries this README. Its figures come from one clean `make signoff RECORD=1` (run r16) of commit adf32f4, from a fresh clone with an empty build folder and every stage at 12 threads. The release commit differs from adf32f4 only in documents, run records and `runs/signoff.csv` (recorded by that run). The run gave `SIGNOFF PASS rpn_head: 28 passed`, with no row in `signoff/pending`, and the project's own checks all pass: the block is signed off.
+Release 1.1 is the commit that carries this README. Its figures come from one clean `make signoff RECORD=1` (run r16) of commit adf32f4, from a fresh clone with an empty build folder and every stage at 12 threads. The release commit differs from adf32f4 only in documents, run records and `runs/signoff.csv` (recorded by that run). The run gave `SIGNOFF PASS rpn_head: 28 passed`, with no row in `signoff/pending`, and the project's own checks all pass: the block is signed off. A second `signoff run` on the same database, comparing its figures with the recorded `runs/signoff.csv`, gave SIGNOFF PASS with 29 checks (record 18 of 18).
 
 Release 1.0 (commit 6fd3b59, run r15) was not signed off: clock slew at TT read 60.4 ps against 60 on ten ingress flops. The tree builder had left the leaf buffers under the ingress clock gate up to 63 um from their registers; the tree stage now moves each leaf driver to its registers (Plan of rpn_head, Clock plan; run r16). No RTL, constraint or other flow file changed between the two releases.
 
