@@ -56,9 +56,11 @@ $(E)/sig/eco1_patch: $(E)/start/$(TOP).odb FORCE
 $(E)/11_eco1_patch.odb: $(E)/sig/eco1_patch
 	$(call run_eco_stage,$(OPENROAD) flow/eco1_patch.tcl,eco1_patch)
 $(E)/sig/eco1_route: $(E)/11_eco1_patch.odb FORCE
-	$(call signature,$< flow/eco1_route.py)
+	$(call signature,$< flow/eco1_route.py flow/eco1_check.py)
 $(E)/11_fill.odb: $(E)/sig/eco1_route
 	$(call run_eco_stage,THREADS=$(THREADS) openroad -python -exit -threads $(THREADS) flow/eco1_route.py,eco1_route)
+	THREADS=$(THREADS) openroad -python -exit -threads $(THREADS) flow/eco1_check.py $@ $(E)/reports/eco1_touched_nets.txt \
+	  $(E)/reports/eco1_check.txt > $(E)/logs/eco1_check.log 2>&1 || { tail -20 $(E)/logs/eco1_check.log; exit 1; }
 	openroad -python -exit scripts/eco_compare.py $(E)/start/$(TOP).odb $@ $(E)/reports/eco1_touched_nets.txt \
 	  $(E)/reports/eco1_compare.txt > $(E)/logs/eco1_compare.log 2>&1 || { tail -20 $(E)/reports/eco1_compare.txt; exit 1; }
 $(E)/sig/eco: $(E)/11_fill.odb FORCE

@@ -2,10 +2,18 @@
 
 The detailed router routes every regular net that has a guide, and a freshly
 read database gives every net a guide, so an incremental route on it
-reroutes them all. Here every other signal net is made special for the
-session, with a copy of its wiring as special wires, which the routers take
-as fixed shapes. Its own wiring is never written. After routing, the copies
-are deleted and the nets made regular again.
+reroutes them all (run r06). Here every other signal net is first made
+special for the session, with a copy of its wiring as special wires, which
+the routers take as fixed shapes; its own wiring is detached, never written.
+Global routing then gives guides to the touched nets alone.
+
+The router does not hold a new wire to the corner spacing of a fixed special
+shape (run r17), so the nets whose wiring lies near the touched nets' guides
+are made regular again before detailed routing: routed, without guides. The
+router checks new wires against them like any routed net, and a net without
+guides is never ripped up. Every other held net stays special. After routing,
+the copies are deleted and the held nets made regular again with their own
+wiring.
 """
 import os
 import sys
@@ -13,9 +21,18 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wiring import wire_shapes  # noqa: E402
+
 build_dir = os.environ["BUILD_DIR"]
 threads = int(os.environ.get("THREADS", "4"))
 top_layer = os.environ.get("ECO_TOP_LAYER", "M6")
+# Nets with wiring this close to a touched net's guides are routed as they
+# are, in um. A guide covers whole routing cells, so the margin only has to
+# reach past a cell edge by more than the largest spacing rule.
+neighbour_margin = float(os.environ.get("ECO_NEIGHBOUR_MARGIN", "2"))
+# Search and repair passes after the first three, which leave routed nets alone.
+end_iteration = int(os.environ.get("ECO_END_ITERATION", "10"))
 
 tech = Tech()
 design = Design(tech)
@@ -34,28 +51,33 @@ def tcl(command):
 
 # HOLD EVERY OTHER NET
 def copy_wiring(net, swire):
-    """Copies the shapes of a net's wire into special boxes; returns their count."""
+    """Copies the shapes of a net's wire into special boxes.
+
+    Returns their count and the box around them. A special box of shape type
+    NONE is read by the router as a path extended by half its width at both
+    ends; any other type is read as drawn, so the copies are exact.
+    """
     count = 0
-    path_iterator = odb.dbWirePathItr()
-    path_iterator.begin(net.getWire())
-    path = odb.dbWirePath()
-    while path_iterator.getNextPath(path):
-        path_shape = odb.dbWirePathShape()
-        while path_iterator.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                via = shape.getTechVia()
-                if via is not None:
-                    odb.dbSBox_create(swire, via, x, y, "NONE")
-                else:
-                    odb.dbSBox_create(swire, shape.getVia(), x, y, "NONE")
+    x0 = y0 = x1 = y1 = None
+    for shape in wire_shapes(net.getWire()):
+        if shape.isVia():
+            x, y = shape.getViaXY()
+            via = shape.getTechVia()
+            if via is not None:
+                odb.dbSBox_create(swire, via, x, y, "NONE")
             else:
-                box = shape.getBox()
-                odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(),
-                                  box.xMax(), box.yMax(), "NONE")
-            count += 1
-    return count
+                odb.dbSBox_create(swire, shape.getVia(), x, y, "NONE")
+        else:
+            box = shape.getBox()
+            odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(),
+                              box.xMax(), box.yMax(), "IOWIRE")
+        box = shape.getBox()
+        x0 = box.xMin() if x0 is None else min(x0, box.xMin())
+        y0 = box.yMin() if y0 is None else min(y0, box.yMin())
+        x1 = box.xMax() if x1 is None else max(x1, box.xMax())
+        y1 = box.yMax() if y1 is None else max(y1, box.yMax())
+        count += 1
+    return count, (x0, y0, x1, y1)
 
 
 def hold_all_but(routed):
@@ -69,20 +91,23 @@ def hold_all_but(routed):
         # The start's guides would send the router to these nets too.
         net.clearGuides()
         swire = None
+        bbox = None
         wire = net.getWire()
         if wire is not None:
             swire = odb.dbSWire_create(net, "ROUTED")
-            shapes += copy_wiring(net, swire)
+            count, bbox = copy_wiring(net, swire)
+            shapes += count
             # The router deletes the wire of a special net, so the wire is
             # kept detached from its net until routing is done.
             wire.detach()
-        held.append((net, swire, wire))
+        held.append((net, swire, wire, bbox))
     print(f"eco1_route: {len(held)} nets held, {shapes} shapes copied, {len(routed)} nets to route")
     return held
 
 
 def release(held):
-    for net, swire, wire in held:
+    """Deletes the copies and gives each held net its own wiring back."""
+    for net, swire, wire, _ in held:
         if swire is not None:
             odb.dbSWire_destroy(swire)
         if net.getSWires() or net.getWire() is not None:
@@ -90,6 +115,28 @@ def release(held):
         net.clearSpecial()
         if wire is not None:
             wire.attach(net)
+
+
+def split_neighbours(held):
+    """Splits the held nets into those with wiring near a touched net's guides and the rest."""
+    grow = int(neighbour_margin * block.getDbUnitsPerMicron())
+    windows = []
+    for name in sorted(touched):
+        guides = block.findNet(name).getGuides()
+        if not guides:
+            sys.exit(f"eco1_route: global routing gave no guide to {name}")
+        for guide in guides:
+            box = guide.getBox()
+            windows.append((box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
+    near, far = [], []
+    for item in held:
+        bbox = item[3]
+        if bbox is not None and any(bbox[0] <= w[2] and bbox[2] >= w[0] and bbox[1] <= w[3] and bbox[3] >= w[1]
+                                    for w in windows):
+            near.append(item)
+        else:
+            far.append(item)
+    return near, far
 
 
 def clear_pin_access():
@@ -122,9 +169,7 @@ tcl(f"set_thread_count {threads}")
 tcl(f"set_routing_layers -signal M2-{top_layer}")
 
 # ROUTE THE TOUCHED NETS
-# Their old wiring goes, so that each is routed whole from its pins. The
-# router does not hold a new wire to the corner spacing of a held shape
-# (run r17), which sign-off then reports on M2 and M3.
+# Their old wiring goes, so that each is routed whole from its pins.
 for name in sorted(touched):
     net = block.findNet(name)
     if net.getWire() is not None:
@@ -132,7 +177,16 @@ for name in sorted(touched):
 held = hold_all_but(touched)
 clear_pin_access()
 tcl("global_route -verbose")
-tcl(f"detailed_route -output_drc {build_dir}/reports/eco1_route_drc.rpt -verbose 1")
+neighbours, held = split_neighbours(held)
+release(neighbours)
+print(f"eco1_route: {len(neighbours)} nets near the touched nets' guides routed as they are, {len(held)} held")
+# The first three passes leave every routed net alone; the later ones repair
+# markers, and can rip up only nets with guides, which are the touched nets.
+# Markers between release wires that the router reads back from the database
+# (clock nets' spacing rule against the supply rails) cannot be repaired and
+# would keep it searching, hence the pass limit. flow/eco1_check.py judges
+# the touched nets afterwards.
+tcl(f"detailed_route -output_drc {build_dir}/reports/eco1_route_drc.rpt -verbose 1 -droute_end_iter {end_iteration}")
 release(held)
 
 unrouted = sorted(name for name in touched if block.findNet(name).getWire() is None)

@@ -7,10 +7,13 @@ that was added, removed or moved. Exits with 1 when a net outside
 TOUCHED_NETS was rerouted, a start cell other than fill was removed or
 moved, or a touched net was left unrouted.
 """
+import os
 import sys
 
-import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from eco_wiring import wire_shapes  # noqa: E402
 
 
 def wiring(net):
@@ -18,20 +21,14 @@ def wiring(net):
     shapes = []
     wire = net.getWire()
     if wire is not None:
-        path_iterator = odb.dbWirePathItr()
-        path_iterator.begin(wire)
-        path = odb.dbWirePath()
-        while path_iterator.getNextPath(path):
-            path_shape = odb.dbWirePathShape()
-            while path_iterator.getNextShape(path_shape):
-                shape = path_shape.shape
-                box = shape.getBox()
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    name = via.getName()
-                else:
-                    name = shape.getTechLayer().getName()
-                shapes.append((name, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        for shape in wire_shapes(wire):
+            box = shape.getBox()
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                name = via.getName()
+            else:
+                name = shape.getTechLayer().getName()
+            shapes.append((name, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     for swire in net.getSWires():
         for sbox in swire.getWires():
             layer = sbox.getTechLayer()
