@@ -9,11 +9,12 @@ Global routing then gives guides to the touched nets alone.
 
 The router does not hold a new wire to the corner spacing of a fixed special
 shape (run r17), so the nets whose wiring lies near the touched nets' guides
-are made regular again before detailed routing: routed, without guides. The
-router checks new wires against them like any routed net, and a net without
-guides is never ripped up. Every other held net stays special. After routing,
-the copies are deleted and the held nets made regular again with their own
-wiring.
+are made regular again before detailed routing, with a copy of their wiring
+and without guides. The router checks new wires against them like any routed
+net, and a net without guides is never ripped up; but it writes back every
+routed net that it read, reordered and with patches of its own (run r18), so
+after routing each of these nets gets its own wiring back. Every other held
+net stays special until then. Only the touched nets keep the router's wiring.
 """
 import os
 import sys
@@ -117,6 +118,32 @@ def release(held):
             wire.attach(net)
 
 
+def route_as_they_are(near):
+    """Makes the nets near the touched nets regular, each with a copy of its wiring.
+
+    The router rewrites the wiring of every routed net that it reads, in its
+    own order and with patches of its own, so it gets a copy; the net's own
+    wiring stays detached and is given back after routing.
+    """
+    for net, swire, wire, _ in near:
+        if swire is not None:
+            odb.dbSWire_destroy(swire)
+        net.clearSpecial()
+        if wire is not None:
+            odb.dbWire_create(net).append(wire)
+
+
+def give_back(near):
+    """Replaces the router's version of each near net's wiring with the net's own."""
+    for net, swire, wire, _ in near:
+        if net.getSWires():
+            sys.exit(f"eco1_route: the router gave special wiring to {net.getName()}")
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        if wire is not None:
+            wire.attach(net)
+
+
 def split_neighbours(held):
     """Splits the held nets into those with wiring near a touched net's guides and the rest."""
     grow = int(neighbour_margin * block.getDbUnitsPerMicron())
@@ -178,7 +205,7 @@ held = hold_all_but(touched)
 clear_pin_access()
 tcl("global_route -verbose")
 neighbours, held = split_neighbours(held)
-release(neighbours)
+route_as_they_are(neighbours)
 print(f"eco1_route: {len(neighbours)} nets near the touched nets' guides routed as they are, {len(held)} held")
 # The first three passes leave every routed net alone; the later ones repair
 # markers, and can rip up only nets with guides, which are the touched nets.
@@ -187,6 +214,7 @@ print(f"eco1_route: {len(neighbours)} nets near the touched nets' guides routed 
 # would keep it searching, hence the pass limit. flow/eco1_check.py judges
 # the touched nets afterwards.
 tcl(f"detailed_route -output_drc {build_dir}/reports/eco1_route_drc.rpt -verbose 1 -droute_end_iter {end_iteration}")
+give_back(neighbours)
 release(held)
 
 unrouted = sorted(name for name in touched if block.findNet(name).getWire() is None)

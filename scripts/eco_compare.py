@@ -2,7 +2,8 @@
 
 usage: openroad -python -exit scripts/eco_compare.py START.odb ECO.odb TOUCHED_NETS [REPORT]
 
-Lists every net whose wiring or special wiring differs, and every instance
+Lists every net whose wiring (its shapes, and the statements of the DEF that
+the database writes, patches included) or special wiring differs, and every instance
 that was added, removed or moved. Exits with 1 when a net outside
 TOUCHED_NETS was rerouted, a start cell other than fill was removed or
 moved, or a touched net was left unrouted.
@@ -10,6 +11,7 @@ moved, or a touched net was left unrouted.
 import os
 import sys
 
+import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
@@ -37,6 +39,30 @@ def wiring(net):
     return tuple(sorted(shapes))
 
 
+def def_wiring(design, path):
+    """Each net's routing statements in the DEF that the database writes, as a sorted tuple.
+
+    The path walk of wiring() leaves out the patches (RECT statements) of a
+    wire; the DEF holds them. The order of the statements is left out, since
+    the router writes the same wiring back in an order of its own.
+    """
+    odb.write_def(design.getBlock(), path)
+    text = open(path).read()
+    os.remove(path)
+    nets = {}
+    body = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    for block in body.split("\n    - ")[1:]:
+        name = block.split()[0]
+        statements = []
+        for line in block.split("\n")[1:]:
+            line = line.strip().rstrip(";").strip()
+            for prefix in ("+ ROUTED ", "+ FIXED ", "NEW "):
+                if line.startswith(prefix):
+                    statements.append(line[len(prefix):])
+        nets[name] = tuple(sorted(statements))
+    return nets
+
+
 def main():
     if len(sys.argv) not in (4, 5):
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
@@ -59,10 +85,13 @@ def main():
     # NETS
     start_nets = {net.getName(): net for net in start.getNets()}
     eco_nets = {net.getName(): net for net in eco.getNets()}
+    work = os.path.dirname(os.path.abspath(sys.argv[4] if len(sys.argv) == 5 else eco_path))
+    start_def = def_wiring(start_design, os.path.join(work, "eco_compare_start.def"))
+    eco_def = def_wiring(eco_design, os.path.join(work, "eco_compare_eco.def"))
     rerouted = []
     for name, net in eco_nets.items():
         before = wiring(start_nets[name]) if name in start_nets else ()
-        if wiring(net) != before:
+        if wiring(net) != before or eco_def.get(name, ()) != start_def.get(name, ()):
             rerouted.append(name)
     removed_nets = sorted(set(start_nets) - set(eco_nets))
     outside = sorted(set(rerouted) - touched)
