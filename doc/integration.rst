@@ -57,7 +57,7 @@ SS               256.0 ps     291.5 ps     328.3 ps
 FF               175.8 ps     217.3 ps     247.9 ps
 ================ ============ ============ ============
 
-These are from the clock report of run r16, the release run (extracted parasitics, no OCV derates), committed as ``runs/r16_clock_report.txt``. The SRAM pins lie inside the same range and are estimates. The ``apb_pclk`` tree is 61.2 to 63.6 ps at SS and 37.6 to 39.9 ps at FF.
+These are from the clock report of the release 1.2 database, run r18 (extracted parasitics, no OCV derates), committed as ``runs/r18_eco1_clock_report.txt``; ECO 1 kept the tree, and every figure equals release 1.1's (run r16). The SRAM pins lie inside the same range and are estimates. The ``apb_pclk`` tree is 61.2 to 63.6 ps at SS and 37.6 to 39.9 ps at FF.
 
 The head is timed with the port budgets below, counted from the mean clock arrival at its registers.
 
@@ -100,13 +100,13 @@ Power
 The supplies are fed at the chip's bump sites, which we take as one VDD and one VSS site per 50 um in each direction, the VSS sites offset by half a pitch, each a 16 um square pad over the head's M9 straps: VDD sites at x = 25 + 50i, VSS sites at x = 50 + 50i, both at y = 25 + 50j um from the head's origin. Sign-off analyses the drop with points 2 um apart along each M9 strap of the rail under each pad as its sources, so the chip's bump map must match these sites and pad size, or the analysis must be run again.
 
 - M8 and M9 carry the head's power mesh only, and its signals route on M1 to M7. Chip signals do not cross the head on M8 or M9.
-- The limit of 2.5% drop per rail covers the head's own grid from the bump sites down. The head uses 1.61% of it on VSS and 1.04% on VDD (11.2 and 7.3 mV at 130.3 mW, run r16), which leaves 0.9% of the supply for the levels above. Drops add across levels, so the chip's share above the bump sites is budgeted within that rest.
+- The limit of 2.5% drop per rail covers the head's own grid from the bump sites down. The head uses 1.61% of it on VSS and 1.04% on VDD (11.2 and 7.3 mV at 130.2 mW, run r18; release 1.1 the same at 130.3 mW, run r16), which leaves 0.9% of the supply for the levels above. Drops add across levels, so the chip's share above the bump sites is budgeted within that rest.
 - The macros are taken at 3.0 mW for each 256x128 and 1.2 mW for each 128x64, 53.4 mW in all. These are estimates.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database. They are build products and are not kept in the repository.
+``make eco1-views`` builds the views of release 1.2 from the ECO 1 database into ``build/rpn_head_eco1``, and ``make views`` those of release 1.1 from its own database. They are build products and are not kept in the repository.
 
 =============== ==================================================================
 view            content

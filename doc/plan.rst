@@ -275,7 +275,7 @@ and OR it into the flop's D input. When a ``CORE`` read is taken the old D is 0,
 
 Placement. Each new cell goes to the nearest run of free sites (filler cells only) at the mean position of the cells that it connects to. Only those fillers are removed, and the gaps left beside the new cells are filled again. No start cell moves, and the clock tree is not touched.
 
-Routing. The detailed router routes every net that has a guide, and the guides of a freshly read database cover every net, so an incremental route on the read database reroutes all of them (run r06). We therefore make every signal net that the ECO does not touch special for the routing session and copy its wiring, exactly as drawn, into special wires, which the routers take as fixed shapes; its own wiring is detached and kept. Global routing then gives guides to the 22 touched nets alone, between M2 and M6. The detailed router does not hold a new wire to the corner spacing of a fixed special shape, and sign-off found such markers on M2 and M3 when every other net was held that way (run r17). So, before detailed routing, each held net whose wiring comes within 2 um of a touched net's guides is made regular again with its own wiring and no guide: the router checks new wires against it like any routed wire, leaves routed nets alone in its first three passes, and never rips up a net that has no guide. Ten passes are run, since markers that the router reads on the release's clock wiring (its spacing rule against the supply rails) cannot be repaired and would keep it searching. After routing the copies are deleted and every held net is regular again with its own wiring. A rule check of its own then reads the routed database in a fresh session, where every net is an ordinary routed net, runs the router's checker around each touched net and fails on any marker that names one; on r17's database it reports the six corner-spacing markers that sign-off reported. The method is proved first on a scratch copy of the release database, judged by the nets whose wiring differs from the start against the nets touched (run r18). The database is saved before extraction, since extraction drops the router's patches (run r07).
+Routing. The detailed router routes every net that has a guide, and the guides of a freshly read database cover every net, so an incremental route on the read database reroutes all of them (run r06). We therefore make every signal net that the ECO does not touch special for the routing session and copy its wiring, exactly as drawn, into special wires, which the routers take as fixed shapes; its own wiring is detached and kept. Global routing then gives guides to the 22 touched nets alone, between M2 and M6. The detailed router does not hold a new wire to the corner spacing of a fixed special shape, and sign-off found such markers on M2 and M3 when every other net was held that way (run r17). So, before detailed routing, each held net whose wiring comes within 2 um of a touched net's guides is made regular again with a copy of its wiring and no guide: the router checks new wires against it like any routed wire, leaves routed nets alone in its first three passes, and never rips up a net that has no guide. The router writes back every routed net that it read, reordered and with patches of its own, so each of these nets gets its own wiring back after routing (run r18). Ten passes are run, since markers that the router reads on the release's clock wiring (its spacing rule against the supply rails) cannot be repaired and would keep it searching. After routing the copies are deleted and every held net is regular again with its own wiring. A rule check of its own then reads the routed database in a fresh session, where every net is an ordinary routed net, runs the router's checker around each touched net and fails on any marker that names one; on r17's database it reports the six corner-spacing markers that sign-off reported. The method is proved first on a scratch copy of the release database, judged by the nets whose wiring differs from the start against the nets touched (run r18). The database is saved before extraction, since extraction drops the router's patches (run r07).
 
 Frozen layout. The touched nets use M2 to M6 in the release database and land on their pins with V1, whose shape on M1 counts as M1 (design review, EC-1). The ECO leaves M7, M8 and M9 and the cuts V6, V7 and V8 as they are, so the frozen check holds those layers to the start, with ports, pins, pin order, outline, the clock tree and the placement of every start cell.
 

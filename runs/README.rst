@@ -169,3 +169,12 @@ Each row is one run of the flow on the full design. Setup and hold are worst sla
      - 3 judged (ECO)
      - 8,864 (ECO)
      - ``r17_eco1.rst``, ``r17_eco1_clock_report.txt``
+   * - r18
+     - from an empty build folder: ``make gds views`` of d0c1b00 and ``make signoff RECORD=1`` of 9e0de5d, the ECO stages and ECO sign-off again at 0062a8c: release 1.1 SIGNOFF PASS (figures equal to r16), ECO 1 SIGNOFF PASS
+     - +22.7 (sign-off, SS, ECO)
+     - 0
+     - +2.8 (sign-off, FF, ECO)
+     - 0
+     - 0 judged (ECO)
+     - 8,864 (ECO)
+     - ``r18_eco1_route.rst``, ``r18_eco1_clock_report.txt``

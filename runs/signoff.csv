@@ -22,12 +22,12 @@ rpn_head_eco1,core_area_um2,60822.4
 rpn_head_eco1,die_area_um2,63015.7
 rpn_head_eco1,excepted_endpoints,218
 rpn_head_eco1,exceptions,7
-rpn_head_eco1,hold_slack_ns,0.004226
+rpn_head_eco1,hold_slack_ns,0.002837
 rpn_head_eco1,map_cycles_over_plan,0
 rpn_head_eco1,max_delays_ns,10.943
 rpn_head_eco1,period_ns,0.943
 rpn_head_eco1,power_mw,130.221
-rpn_head_eco1,setup_slack_ns,0.023285
+rpn_head_eco1,setup_slack_ns,0.022741
 rpn_head_eco1,synth_cells,59961
 rpn_head_eco1,timed_endpoints,40774
-rpn_head_eco1,wire_length_um,505610
+rpn_head_eco1,wire_length_um,505611

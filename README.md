@@ -2,72 +2,73 @@
 
 `rpn_head` is the region-proposal head of a camera-gimbal tracking chip. It takes int8 features from the NPU on a 128-bit AXI4-Stream, correlates each 21 x 21 search region with the stored 5 x 5 template of one of eight targets in a 16-lane depthwise correlation array, requantizes the 17 x 17 x 64 plane, runs 16 pointwise MACs for 10 classification and 20 box channels a position, decodes 1,445 anchors with the scale, aspect and cosine-window penalties, and sends the eight best proposals a frame on a 64-bit AXI4-Stream. Configuration and weights come over APB on their own clock. The block is one flat level in ASAP7 at 1.06 GHz with 19 SRAM macros, and this repository holds it from RTL to GDS and the hand-off views.
 
-![Routed layout of the ECO 1 database (run r17), filler cells left out: the macro rows on the north and south edges, the logic in the band and the pin channels](runs/r17_eco1_routed.png)
+![Routed layout of the ECO 1 database, the release 1.2 hand-off (drawn from run r17; run r18 placed the same cells in the same sites and gives the same picture), filler cells left out: the macro rows on the north and south edges, the logic in the band and the pin channels](runs/r17_eco1_routed.png)
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries this README. It adds one read-only bit, `CORE` bit 2, which reads 1 while a pointwise phase or the bias load reads the weight memory, so that software can update the weights without holding the APB bus for up to 33 us (Interface of rpn_head, Registers, Weight update). The change was made as ECO 1 on the routed release 1.1 database: six gates in free sites, no start cell moved, and only the 22 touched nets routed again, every other wire as the release left it (Plan of rpn_head, ECO 1; run r17). The RTL, bench, constraints and base flow are those of release 1.1, and `make signoff` rebuilds the release 1.1 database exactly before it makes the ECO.
+Release 1.2 is the commit that carries this README. It adds one read-only bit, `CORE` bit 2, which reads 1 while a pointwise phase or the bias load reads the weight memory, so that software can update the weights without holding the APB bus for up to 33 us (Interface of rpn_head, Registers, Weight update). The change was made as ECO 1 on the routed release 1.1 database: six gates in free sites, no start cell moved, and only the 22 touched nets routed again, every other wire as the release left it (Plan of rpn_head, ECO 1; runs r17 and r18). The RTL, bench, constraints and base flow are those of release 1.1, and `make signoff` rebuilds the release 1.1 database exactly before it makes the ECO.
 
-Both sign-offs come from one `make -j2 signoff RECORD=1` (run r17) of commit b2bfdee, in a fresh clone whose build folder had been filled from empty by `make gds views` of commit 70bd62c (the same base files, so make reused those stages by their content signatures; the final DEF equals r16's byte for byte):
+Both sign-offs come from run r18, in a fresh clone with an empty build folder: `make gds views` of commit d0c1b00 built the release 1.1 database from nothing (its final DEF equals r16's byte for byte), and `make signoff RECORD=1` of commit 9e0de5d signed it off and made the ECO. That first ECO sign-off failed one goal only, 102 nets rerouted against 22, because the router had rewritten the wiring of near nets that it read; after commit 0062a8c gave those nets their own wiring back, the ECO stages were run again from the route, then the ECO sign-off and the ECO checks with the recipe's command lines (the base reads no changed file and was not run again):
 
 - `signoff/rpn_head.toml`, the release 1.1 database: `SIGNOFF PASS rpn_head: 28 passed`, every recorded figure exactly r16's (`runs/signoff.csv` unchanged by the recording run). The project's checks pass: clock report 18 of 18 targets, scan shift on all 8 chains, four-state reset on RTL, synthesized and routed netlists, floorplan check.
-- `signoff/rpn_head_eco1.toml`, the ECO 1 database: `SIGNOFF FAIL rpn_head_eco1 (not signed off): 27 passed; failed: rtl; open: routing, drc`. Setup +23.3 ps at SS, hold +4.2 ps at FF in both modes, clock latency, skew and slew as release 1.1 (284.9, 69.3 ps and 43.5 ps), 130.2 mW and 1.61% drop; the frozen check holds ports, pins, pin order, outline, clock tree, placement and the layers V6 to M9 to the start (12 of 12); change figures 6 cells added, 0 removed, 0 moved, 0 resized, 22 nets rerouted, each within its goal; equivalence with the resynthesized patched RTL, gate simulation (24 runs), bench, coverage (100% of lines, 99.5% of branches), mutants (96.7%, 95% in control) and both planted faults of the ECO pass. Open: 3 `M3.S.6` DRC markers and 6 corner-spacing markers of the routing check, all between a new wire and held wiring. Failed: `rtl`, which found no partner for five ingress and requantizer registers that the ECO does not touch, where an earlier full check of the same netlist passed 6 of 6; it now stands in `signoff/pending` as a row of the command (`tool:`), with equivalence and gate simulation standing in. The project's checks on the ECO database (`make checks-eco1`, run by hand after the sign-off, since the failing sign-off stopped make; the floorplan check's input was then corrected to the ECO checkpoint and run alone) pass: clock report 18 of 18 targets (`runs/r17_eco1_clock_report.txt`), scan shift on all 8 chains, four-state reset on the patched RTL, its synthesis and the ECO netlist, floorplan check.
+- `signoff/rpn_head_eco1.toml`, the ECO 1 database: `SIGNOFF PASS rpn_head_eco1: 30 passed`. Setup +22.7 ps at SS, hold +2.8 ps at FF in both modes, clock latency, skew and slew as release 1.1 (284.9, 69.3 and 43.5 ps), 130.2 mW and 1.61% drop, 0 DRC markers judged and 0 routing violations; the frozen check holds ports, pins, pin order, outline, clock tree, placement and the layers V6 to M9 to the start (12 of 12); change figures 6 cells added, 0 removed, 0 moved, 0 resized, 22 nets rerouted, each within its goal; `rtl` (8,918 registers) and equivalence with the resynthesized patched RTL, gate simulation (24 runs), bench, coverage (100% of lines, 99.5% of branches), mutants (96.7%, 95% in control) and both planted faults of the ECO pass. The project's checks on the ECO database pass: clock report 18 of 18 targets, every figure equal to release 1.1's (`runs/r18_eco1_clock_report.txt`), scan shift on all 8 chains, four-state reset on the patched RTL, its synthesis and the ECO netlist, floorplan check on the ECO checkpoint.
 
-Because the ECO database is not signed off, **the hand-off stays the release 1.1 database**. The router that places the change's wires does not hold them to the corner spacing of the wiring it must leave alone, and five methods were tried without a clean result (run r17); the markers stand in `signoff/pending` with their figures.
+**The hand-off is the release 1.2 database**, the ECO 1 database, with its views from `make eco1-views`. The change's wires were routed against the wiring near them as ordinary routed nets, which the router cannot rip up, with all other wiring held as fixed shapes; a rule check of the project's own judges the touched nets against all wiring in a session of its own (run r18). Release 1.1 remains buildable and signed off as the base of the ECO.
 
 The RTL is frozen at commit a1feab6 (Plan of rpn_head, Size and freeze); the ECO's RTL and bench changes are the patches in `eco/`. The planned size is 59,676 standard cells at P = 16, the synthesis of the frozen RTL as sign-off counts it, against the requirements' estimate of about 48,000 cells; P = 12 was built and measured and gave no smaller design (run r12).
 
 ## Targets and results
 
-The table is for the hand-off, the release 1.1 database. Every figure is from run r16, and run r17 rebuilt that database with the same recorded figures: sign-off for the checks that `signoff` makes, and the project's own scripts for the rest. The ECO 1 database's figures are under Release 1.2 and in the record of run r17. SRAM clock figures rest on the fakeram models, which carry no internal clock latency, and are estimates; so are the macro power and the drop that rests on it.
+The table is for the hand-off, the release 1.2 (ECO 1) database, from run r18: sign-off for the checks that `signoff` makes, and the project's own scripts for the rest. Release 1.1's figures are in the record of run r16, and where the ECO changed a figure the release 1.1 value is given beside it. SRAM clock figures rest on the fakeram models, which carry no internal clock latency, and are estimates; so are the macro power and the drop that rests on it.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns) at SS | setup +23.2 ps at SS, +145.2 ps at TT, +212.9 ps at FF; shift +1,247 ps | r16, sign-off |
-| hold at SS and FF | no miss | +16.8 ps at SS, +11.6 ps at TT, +3.8 ps at FF, both modes | r16, sign-off |
-| clock insertion, flops and SRAM pins | 350 ps | 328.3 ps at SS, 247.9 ps at FF (search SRAMs 316.2 ps, an estimate) | r16, clock report |
-| skew across all core sinks | 80 ps | 72.3 ps at SS, 72.1 ps at FF (sign-off: 69.3 ps) | r16, clock report |
-| clock slew at the sinks | 60 ps at TT (sign-off) | 43.5 ps, both modes | r16, sign-off |
-| hold buffers | under 10% of cell area | 2.75% (2,390 cells, 243.9 um2, 15 of them at the scan inputs), at SS and FF | r16, clock report |
-| SLVT | at most 35% of cells | 17.08% | r16, clock report |
-| outline | 3:2 at 53% starting utilization, die at most 63,600 um2 | die 306.29 x 205.74 um (63,016 um2), core 301.97 x 201.42 um, 52.97% at the floorplan, 55.0% routed | r16 |
-| cells | about 48,000 (ceiling 96,000) | 59,676 after synthesis (planned size), 63,147 placed | r16, sign-off |
-| throughput | 28,900 + 554,880 / P cycles a map | 63,580 at P = 16 | r16, bench |
-| port budgets | 380 ps in, 470 ps out, APB 4.5 ns | held by the SDC, port skew 21.3 ps | r16, sign-off |
-| static IR drop | 2.5% per rail | 1.61% (11.2 mV) on VSS, 1.04% (7.3 mV) on VDD, at 130.3 mW, bumps as 16 um pads at 50 um | r16, sign-off |
-| DRC, LVS, routing | no class beyond a stock block's | 0 markers judged (108,126 in rules that stock blocks break), LVS clean, 0 router markers | r16, sign-off |
-| function | bench, coverage, mutants | 12 runs pass on RTL and both netlists; 100% of lines, 99.5% of branches; mutants 96.7% (95% in control) | r16, sign-off |
-| scan | 8 chains within one flop | 8 x 1,111 flops, shift simulation passes on the routed netlist | r16, scan simulation |
-| reset | no control output unknown after reset | passes on the RTL, the synthesized and the routed netlist | r16, four-state simulation |
+| core clock | 1.06 GHz (0.943 ns) at SS | setup +22.7 ps at SS (release 1.1: +23.2), +145.2 ps at TT, +212.0 ps at FF; shift +1,247 ps | r18, sign-off |
+| hold at SS and FF | no miss | +16.8 ps at SS, +11.6 ps at TT, +2.8 ps at FF (release 1.1: +3.8), both modes | r18, sign-off |
+| clock insertion, flops and SRAM pins | 350 ps | 328.3 ps at SS, 247.9 ps at FF (search SRAMs 316.2 ps, an estimate) | r18, clock report |
+| skew across all core sinks | 80 ps | 72.3 ps at SS, 72.1 ps at FF (sign-off: 69.3 ps) | r18, clock report |
+| clock slew at the sinks | 60 ps at TT (sign-off) | 43.5 ps, both modes | r18, sign-off |
+| hold buffers | under 10% of cell area | 2.75% (2,390 cells, 243.9 um2, 15 of them at the scan inputs), at SS and FF | r18, clock report |
+| SLVT | at most 35% of cells | 17.08% | r18, clock report |
+| outline | 3:2 at 53% starting utilization, die at most 63,600 um2 | die 306.29 x 205.74 um (63,016 um2), core 301.97 x 201.42 um, 52.97% at the floorplan, 55.0% routed | r18 |
+| cells | about 48,000 (ceiling 96,000) | 59,676 after synthesis of the frozen RTL (planned size; 59,961 for the patched RTL), 63,153 placed (63,147 before the ECO) | r18, sign-off |
+| throughput | 28,900 + 554,880 / P cycles a map | 63,580 at P = 16 | r18, bench |
+| port budgets | 380 ps in, 470 ps out, APB 4.5 ns | held by the SDC, port skew 21.4 ps | r18, sign-off |
+| static IR drop | 2.5% per rail | 1.61% (11.2 mV) on VSS, 1.04% (7.3 mV) on VDD, at 130.2 mW, bumps as 16 um pads at 50 um | r18, sign-off |
+| DRC, LVS, routing | no class beyond a stock block's | 0 markers judged (108,132 in rules that stock blocks break), LVS clean, 0 routing violations | r18, sign-off |
+| function | bench, coverage, mutants | 12 runs pass on RTL and both netlists; 100% of lines, 99.5% of branches; mutants 96.7% (95% in control) | r18, sign-off |
+| scan | 8 chains within one flop | 8 x 1,111 flops, shift simulation passes on the routed netlist | r18, scan simulation |
+| reset | no control output unknown after reset | passes on the RTL, the synthesized and the routed netlist | r18, four-state simulation |
 
 ## Closed and open
 
-Closed since the first full pass (details in `runs/` and Design review): the search region now uses all eight banks (LR-2); P was measured at 12 and kept at 16 (r12); six serious faults from the review of the changes before freeze were settled in the specification or fixed (one RTL change, weight lane 3), each with a directed test (FR-1 to FR-6); three of five mutant survivors got tests that kill them; the rtl check, once listed as a fault of the command, now proves every register, because synthesis maps the register arrays as sign-off reads them (r13); two clean builds repeat exactly at 12 threads (r13); the frozen RTL's first build missed setup by 23.2 ps and failed the clock slew limits, which the setup ECO and the clock tree's gate rules fixed (r14); the last miss, 60.4 ps of clock slew at TT on ingress flops (r15), was mended by placing each leaf driver at its registers (r16).
+Closed since the first full pass (details in `runs/` and Design review): the search region now uses all eight banks (LR-2); P was measured at 12 and kept at 16 (r12); six serious faults from the review of the changes before freeze were settled in the specification or fixed (one RTL change, weight lane 3), each with a directed test (FR-1 to FR-6); three of five mutant survivors got tests that kill them; the rtl check, once listed as a fault of the command, now proves every register, because synthesis maps the register arrays as sign-off reads them (r13); two clean builds repeat exactly at 12 threads (r13); the frozen RTL's first build missed setup by 23.2 ps and failed the clock slew limits, which the setup ECO and the clock tree's gate rules fixed (r14); the last miss, 60.4 ps of clock slew at TT on ingress flops (r15), was mended by placing each leaf driver at its registers (r16). ECO 1 is signed off (r18): r17's corner-spacing markers against held wiring are gone, since the wiring near the change is now routed as ordinary routed nets that the router checks and cannot rip up, and the `rtl` check, which failed in r17 with the machine shared, passed alone and in the release run, so its `tool:` row was taken out.
 
 Open, with figure and reason:
 
-- ECO 1 is not signed off (run r17). The change's wires leave 3 `M3.S.6` DRC markers and 6 corner-spacing markers against held wiring, since the router takes that wiring as fixed special shapes and does not check corner spacing against them; five route methods were tried (run r17 record). The `rtl` check failed on five ingress and requantizer registers that the ECO does not touch, after an earlier full check of the same netlist had passed; it is listed as a fault of the command. All three stand in `signoff/pending`.
+- ECO 1's route stage leaves 10 router markers, all between release clock wiring and the rails or clock-gate pins, where the router applies the clock nets' spacing rule to wiring that it reads back; none names a touched net, and sign-off's routing check finds 0 violations (run r18). They cannot be repaired, since those nets have no guides, so the router is stopped after ten passes. The project's check of the touched nets (`flow/eco1_check.py`) counts such markers on untouched nets and does not judge them.
+- `scripts/eco_compare.py` missed changed patches until run r18, since the path walk of a wire leaves them out; it now compares the DEF statements too and was seen to fail on r18's first route database (82 nets outside the touched set).
 - The ECO bench checks every `CORE` read whose window lies clearly inside a pointwise phase or clearly outside every memory reader, and 14 reads at the edges are not judged. A busy bit taken from `pw_reading || bias_loading`, which reads 0 in the first cycle of a phase, passes every run, and the one cycle after a pointwise start is decided cannot be aimed at from the ports. A bias load is seen by one read only (the read behind a withdrawn weight write), and at the specification's clocks no lane 3 write can meet one, so the 11-cycle term of the bound was not exercised.
 
 - Two mutants survive and are listed (Design review, LR-11): the pointwise clock-gate enable stuck at 1, which changes only power and which the bench may not observe, and an inversion of the decoder's `record_last` feedback that cannot change an output.
 - The cell count is 24% over the requirements' estimate of 48,000 (the planned size is the frozen synthesis).
 - Every SRAM clock, hold and power figure rests on the fakeram models and is an estimate; the bump map is an assumption that the integration notes state.
 
-`signoff` (the installed sign-off command) is a tool that this project needs: only its SIGNOFF PASS counts as signed off. Where the command cannot serve the design, a row in `signoff/pending` starts with `tool:` and names the check that stands in. There is one such row, for the `rtl` check of the ECO configuration (above).
+`signoff` (the installed sign-off command) is a tool that this project needs: only its SIGNOFF PASS counts as signed off. Where the command cannot serve the design, a row in `signoff/pending` starts with `tool:` and names the check that stands in. There is no such row now; `signoff/pending` is empty.
 
 ## Hand-off views
 
-`make views` builds the views from the release 1.1 final database into its build folder (`build/rpn_head` by default), and `make eco1-views` builds the same views from the ECO 1 database into `build/rpn_head_eco1`, with the same file names under that folder. The hand-off views are those of the release 1.1 database, because the ECO 1 database is not signed off (see Release 1.2). None of them is kept in the repository.
+`make views` builds the views from the release 1.1 final database into its build folder (`build/rpn_head` by default), and `make eco1-views` builds the same views from the ECO 1 database into `build/rpn_head_eco1`, with the same file names under that folder. The hand-off views are those of the ECO 1 database (release 1.2), which is signed off (see Release 1.2). None of them is kept in the repository.
 
 | view | file |
 |---|---|
-| GDS, macros merged | `build/rpn_head/final/rpn_head.gds` |
-| LEF abstract | `build/rpn_head/views/rpn_head.lef` |
-| Liberty at SS and FF, one corner a session | `build/rpn_head/views/rpn_head_SS.lib`, `rpn_head_FF.lib` |
-| routed netlist with scan and hold cells | `build/rpn_head/views/rpn_head.v` |
-| SPEF for SS and FF (the kit has one set of extraction rules) | `build/rpn_head/views/rpn_head_SS.spef`, `rpn_head_FF.spef` |
-| SDC for `func` and `shift` | `build/rpn_head/views/rpn_head_func.sdc`, `rpn_head_shift.sdc` |
-| clock report, SS and FF on the final SPEF | `build/rpn_head/checks/clock/clock_report.txt`, committed from run r16 as `runs/r16_clock_report.txt` |
+| GDS, macros merged | `build/rpn_head_eco1/final/rpn_head.gds` |
+| LEF abstract | `build/rpn_head_eco1/views/rpn_head.lef` |
+| Liberty at SS and FF, one corner a session | `build/rpn_head_eco1/views/rpn_head_SS.lib`, `rpn_head_FF.lib` |
+| routed netlist with scan and hold cells | `build/rpn_head_eco1/views/rpn_head.v` |
+| SPEF for SS and FF (the kit has one set of extraction rules) | `build/rpn_head_eco1/views/rpn_head_SS.spef`, `rpn_head_FF.spef` |
+| SDC for `func` and `shift` | `build/rpn_head_eco1/views/rpn_head_func.sdc`, `rpn_head_shift.sdc` |
+| clock report, SS and FF on the final SPEF | `build/rpn_head_eco1/checks/clock/clock_report.txt`, committed from run r18 as `runs/r18_eco1_clock_report.txt` |
 
 The integration notes (Integration of rpn_head) give the insertion delay to balance against, the port budgets, pins, scan chains, resets, the bump map, and what must be run again when real memories replace the fakeram models.
 
