@@ -84,7 +84,7 @@ Release 2.0 (r22): the compact derivative is signed off from a clean build; the 
 Open, with figure and reason:
 
 - No single `make signoff` of the final commits gave both 3:2 verdicts. Run r19 (`make signoff` of 8d8a2c4) rebuilt release 1.1 and ECO 1 byte-identical to r16 and r18, but its base sign-off failed `rtl` with the machine shared (25 registers behind five that it could not pair, as in r17). The `rtl` check alone, and then the whole base sign-off alone, passed on the same database. The ECO sign-off was not run again. The 3:2 verdicts stand on r18's runs of the same databases. Sign-off's `rtl` check needs the machine to itself: run `make signoff` and `make signoff-compact` one after the other.
-- The compact drop (1.61% on VSS) came out below the plan's estimate of 1.9 to 2.0%, and the reason was not worked out.
+- The compact drop (1.61% on VSS) came out below the plan's estimate of 1.9 to 2.0%. The estimate scaled the worst point by the current a pad carries, but on both outlines the worst point is local (a search bank's pins at the west die edge, or a trunk clock buffer in the band) and set by the current near it and the distance to the nearest pads, which the 50 um pitch keeps. The pad current shows in the median drop of the logic, up 45% (sign-off point voltages of runs r19 and r22; plan, Compact derivative, Grid). The estimate method was wrong, not the grid.
 
 - ECO 1's route stage leaves 10 router markers, all between release clock wiring and the rails or clock-gate pins, where the router applies the clock nets' spacing rule to wiring that it reads back; none names a touched net, and sign-off's routing check finds 0 violations (run r18). They cannot be repaired, since those nets have no guides, so the router is stopped after ten passes. The project's check of the touched nets (`flow/eco1_check.py`) counts such markers on untouched nets and does not judge them.
 - `scripts/eco_compare.py` missed changed patches until run r18, since the path walk of a wire leaves them out; it now compares the DEF statements too and was seen to fail on r18's first route database (82 nets outside the touched set).
