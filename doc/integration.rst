@@ -139,18 +139,18 @@ south        ``apb_*``, ``scan_*``,           M5    through the pin space of the
 north        ``clk``                          M5    middle of the edge, die x 118.5 um
 ============ ================================ ===== ==================================================
 
-The bump sites follow the same rule as on the 3:2 die, VDD at x = 25 + 50i and VSS at x = 50 + 50i, both at y = 25 + 50j um from the head's origin, each a 16 um pad. The compact die holds 25 VDD sites (i and j from 0 to 4) and 20 VSS sites (i from 0 to 3, j from 0 to 4). The head uses 1.61% of the 2.5% drop limit on VSS and 1.25% on VDD (11.3 and 8.8 mV at 130.8 mW, run r22), which leaves 0.89% of the supply for the levels above, as on the 3:2 block.
+The bump sites follow the same rule as on the 3:2 die, VDD at x = 25 + 50i and VSS at x = 50 + 50i, both at y = 25 + 50j um from the head's origin, each a 16 um pad. The compact die holds 25 VDD sites (i and j from 0 to 4) and 20 VSS sites (i from 0 to 3, j from 0 to 4). The head uses 1.62% of the 2.5% drop limit on VSS and 1.25% on VDD (11.3 and 8.8 mV at 130.7 mW, run r24, the release build; run r22 read the same to 0.01%), which leaves 0.88% of the supply for the levels above, as on the 3:2 block.
 
 The top balances against the compact head's own insertion delay, which differs from the 3:2 block's.
 
 ================ ============ ============ ============
 corner           min          mean         max
 ================ ============ ============ ============
-SS               242.4 ps     263.1 ps     299.4 ps
-FF               168.5 ps     187.1 ps     222.1 ps
+SS               241.1 ps     262.1 ps     299.0 ps
+FF               168.0 ps     186.0 ps     220.6 ps
 ================ ============ ============ ============
 
-These are from the clock report of the compact database, run r22 (extracted parasitics, no OCV derates), committed as ``runs/r22_compact_clock_report.txt``. They are about 29 ps (SS) and 26 ps (FF) earlier at the latest sink than the 3:2 block's, so a top that balances the head must use the figures of the outline that it places. The ``apb_pclk`` tree is 55.5 to 57.9 ps at SS and 34.1 to 36.5 ps at FF.
+These are from the clock report of the compact database of the release build, run r24 (extracted parasitics, no OCV derates), committed as ``runs/r24_compact_clock_report.txt``. They are about 29 ps (SS) and 27 ps (FF) earlier at the latest sink than the 3:2 block's, so a top that balances the head must use the figures of the outline that it places. The ``apb_pclk`` tree is 55.2 to 57.6 ps at SS and 33.9 to 36.3 ps at FF. The compact tree stage does not repeat exactly (run r24): a rebuild may move these figures by about 1.5 ps, so a top should take them from the clock report of the database that it receives.
 
 Estimates
 ---------

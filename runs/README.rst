@@ -214,3 +214,21 @@ Each row is one run of the flow on the full design. Setup and hold are worst sla
      - 0 judged
      - 8,936
      - ``r22_compact_release.rst``, ``r22_compact_clock_report.txt``
+   * - r23
+     - ``make signoff RECORD=1`` of commit e5c508a (release 2.0) from an empty build folder, alone on the machine, in one make: release 1.1 rebuilt byte for byte, SIGNOFF PASS ``rpn_head`` (28); ECO 1 byte-identical to r18's, SIGNOFF PASS ``rpn_head_eco1`` (30); project checks pass
+     - +22.7 (sign-off, SS, ECO; base +23.2)
+     - 0
+     - +2.8 (sign-off, FF, ECO; base +3.8)
+     - 0
+     - 0 judged
+     - 8,864 (ECO)
+     - ``r23_release_signoff.rst``
+   * - r24
+     - compact derivative, clean ``make signoff-compact RECORD=1`` of e5c508a (release 2.0) after r23: SIGNOFF PASS, project checks pass; tree stage found not to repeat exactly
+     - +14.3 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 8,936
+     - ``r24_compact_release.rst``, ``r24_compact_clock_report.txt``, ``r24_compact_routed.png``

@@ -8,11 +8,11 @@
 
 Release 2.0 is the commit that carries this README; the commits after eaa5bff change only records and documents. It adds the compact derivative: the release 1.2 head (the frozen RTL with the ECO 1 patches, the same bench) built from synthesis in a square die of 236.14 x 236.25 um (55,789 um2) at 60% starting utilization, for a slot of about 12% less area than the 3:2 block's 63,016 um2 (Plan of rpn_head, Compact derivative). Function, clocks, modes, ports, port budgets, pin sides and every target are those of the 3:2 block, and only the outline and the macro arrangement differ. `make signoff-compact` builds it in `build/rpn_head_compact` and signs it off with `signoff/rpn_head_compact.toml`, which includes the locked `signoff/rpn_head_compact.limits.toml` (the 3:2 limits with the die at most 56,200 um2).
 
-![Routed layout of the compact derivative, run r22, filler cells left out: search pairs at the west end of both rows, the clock space in the north row, template and plane pairs to the east, the pin space in the south row, the weight pair over plane pair 3, 4, and the logic in the band, the spaces and the pin channels](runs/r22_compact_routed.png)
+![Routed layout of the compact derivative, run r24, filler cells left out: search pairs at the west end of both rows, the clock space in the north row, template and plane pairs to the east, the pin space in the south row, the weight pair over plane pair 3, 4, and the logic in the band, the spaces and the pin channels](runs/r24_compact_routed.png)
 
-The verdict comes from run r22, a clean `make signoff-compact RECORD=1` of commit eaa5bff in a fresh clone with an empty build folder, at 12 threads: `SIGNOFF PASS rpn_head_compact: 29 passed` (frozen, antenna, rebuilt, levels and record not applicable), and the project's checks in the same make pass (clock report 18 of 18 targets, scan shift on all 8 chains, four-state reset on the patched RTL, its synthesis and the routed netlist, floorplan check). Three faults showed on the way and were fixed at their cause (runs r20 and r21): a wire buffer that the clock net repair left between the clk pin and the root, registers that the tree builder hung on inner tree nets, which the leaf balance then padded, and a weight pair set so close to the plane pair that the wire onto its lowest pin broke M4 spacing. The compact derivative's database and views (`make compact-views`) are the hand-off for the square slot.
+The verdict comes from run r24, a clean `make signoff-compact RECORD=1` of commit e5c508a (release 2.0) in a fresh clone with an empty build folder, at 12 threads, run after the 3:2 release run r23 of the same commit with the machine to itself: `SIGNOFF PASS rpn_head_compact: 29 passed` (frozen, antenna, rebuilt, levels and record not applicable), and the project's checks in the same make pass (clock report 18 of 18 targets, scan shift on all 8 chains, four-state reset on the patched RTL, its synthesis and the routed netlist, floorplan check). Run r22, the same make of commit eaa5bff, which reads the same files, had passed as well; its figures differ from r24's by at most 1.2 ps of slack, 1.5 ps of insertion and 2.0 ps of port skew, since the tree stage on this outline does not repeat exactly (open items below). Three faults showed on the way and were fixed at their cause (runs r20 and r21): a wire buffer that the clock net repair left between the clk pin and the root, registers that the tree builder hung on inner tree nets, which the leaf balance then padded, and a weight pair set so close to the plane pair that the wire onto its lowest pin broke M4 spacing. The compact derivative's database and views (`make compact-views`) are the hand-off for the square slot.
 
-The 3:2 block is unchanged. Run r19, `make signoff RECORD=1` of commit 8d8a2c4 from an empty build folder, rebuilt release 1.1 byte for byte (its final DEF matches the sha256 of r16's in `runs/r16_final_def.sha256`) and the ECO 1 database byte-identical to run r18's. Its base sign-off gave `SIGNOFF FAIL rpn_head (not signed off): 27 passed; failed: rtl`, on a machine shared with the compact builds, and the recording left `runs/signoff.csv` unchanged. Run again alone on the same database after the compact sign-off, with its own output folder, the whole base sign-off gave `SIGNOFF PASS rpn_head: 29 passed`, its figures equal to the recorded ones. The ECO sign-off was not run again, since its database is the one that r18 signed off (`SIGNOFF PASS rpn_head_eco1: 30 passed`). The project's checks pass on both databases in r19. The 3:2 figures below are therefore still r18's, and release 1.2 (the ECO 1 database) stays the hand-off of the 3:2 block. The later commits change four files that the 3:2 build reads, and with them its floorplan and tree checkpoints are byte-identical to r19's (record of run r19).
+The 3:2 block is unchanged, and both of its verdicts come from one make of the release 2.0 commit. Run r23, `make signoff RECORD=1` of commit e5c508a in a fresh clone with an empty build folder and no other run on the machine, rebuilt release 1.1 byte for byte (its final DEF matches the sha256 of r16's in `runs/r16_final_def.sha256`) and gave `SIGNOFF PASS rpn_head: 28 passed`, then built the ECO 1 database byte-identical to run r18's and gave `SIGNOFF PASS rpn_head_eco1: 30 passed`, in 150 minutes without a break. The recording left `runs/signoff.csv` unchanged, and the project's checks pass on both databases, with clock reports equal line for line to r16's and r18's. The 3:2 figures below are therefore r18's, which r23 repeats, and release 1.2 (the ECO 1 database) stays the hand-off of the 3:2 block. Run r19, the same make of commit 8d8a2c4 with the compact builds beside it, had failed the base sign-off's `rtl` check and passed it alone (record of run r19).
 
 ## Release 1.2
 
@@ -54,37 +54,39 @@ This table is for the 3:2 hand-off, the release 1.2 (ECO 1) database, from run r
 
 ### Compact derivative (release 2.0)
 
-From run r22: sign-off for the checks that `signoff` makes, and the project's own scripts for the rest. SRAM clock figures, the macro power and the drop that rests on it are estimates, as on the 3:2 block.
+From run r24, the clean build of the release 2.0 commit: sign-off for the checks that `signoff` makes, and the project's own scripts for the rest. SRAM clock figures, the macro power and the drop that rests on it are estimates, as on the 3:2 block.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 1.06 GHz (0.943 ns) at SS | setup +13.1 ps at SS, +139.9 ps at TT, +202.7 ps at FF | r22, sign-off |
-| hold at SS and FF | no miss | +16.7 ps at SS, +9.3 ps at TT, +3.3 ps at FF, both modes | r22, sign-off |
-| clock insertion, flops and SRAM pins | 350 ps | 299.4 ps at SS, 222.1 ps at FF | r22, clock report |
-| skew across all core sinks | 80 ps | 57.0 ps at SS, 53.6 ps at FF (sign-off: 50.8 ps) | r22, clock report |
-| clock slew at the sinks | 60 ps at TT (sign-off) | 30.9 ps, both modes | r22, sign-off |
-| hold buffers | under 10% of cell area | 2.61% (2,293 cells, 233.1 um2), at SS and FF | r22, clock report |
-| SLVT | at most 35% of cells | 16.80% | r22, clock report |
-| outline | square at 60% starting utilization, die at most 56,200 um2 | die 236.14 x 236.25 um (55,789 um2), core 231.82 x 231.93 um, 59.96% at the floorplan, 62.4% routed | r22 |
-| cells | about 48,000 (ceiling 96,000) | 59,961 after synthesis of the patched RTL, 63,833 placed | r22, sign-off |
-| throughput | 28,900 + 554,880 / P cycles a map | 63,580 at P = 16 | r22, bench |
-| port budgets | 380 ps in, 470 ps out, APB 4.5 ns | held by the SDC, port skew 17.3 ps | r22, sign-off |
-| static IR drop | 2.5% per rail | 1.61% (11.3 mV) on VSS, 1.25% (8.8 mV) on VDD, at 130.8 mW, 25 VDD and 20 VSS bump sites as 16 um pads at 50 um | r22, sign-off |
-| DRC, LVS, routing | no class beyond a stock block's | 0 markers judged (98,447 in rules that stock blocks break), LVS clean, 0 routing violations | r22, sign-off |
-| function | bench, coverage, mutants | bench on RTL and both netlists, 100% of lines, 99.5% of branches, mutants 96.7% (95% in control), both planted faults of CORE bit 2 | r22, sign-off |
-| scan | 8 chains within one flop | 8 x 1,111 flops, shift simulation passes on the routed netlist | r22, scan simulation |
-| reset | no control output unknown after reset | passes on the patched RTL, its synthesis and the routed netlist | r22, four-state simulation |
+| core clock | 1.06 GHz (0.943 ns) at SS | setup +14.3 ps at SS, +137.0 ps at TT, +191.9 ps at FF | r24, sign-off |
+| hold at SS and FF | no miss | +17.8 ps at SS, +9.5 ps at TT, +3.1 ps at FF, both modes | r24, sign-off |
+| clock insertion, flops and SRAM pins | 350 ps | 299.0 ps at SS, 220.6 ps at FF | r24, clock report |
+| skew across all core sinks | 80 ps | 57.9 ps at SS, 52.7 ps at FF (sign-off: 49.9 ps) | r24, clock report |
+| clock slew at the sinks | 60 ps at TT (sign-off) | 31.0 ps, both modes | r24, sign-off |
+| hold buffers | under 10% of cell area | 2.61% (2,296 cells, 233.4 um2), at SS and FF | r24, clock report |
+| SLVT | at most 35% of cells | 16.80% | r24, clock report |
+| outline | square at 60% starting utilization, die at most 56,200 um2 | die 236.14 x 236.25 um (55,789 um2), core 231.82 x 231.93 um, 59.96% at the floorplan, 62.4% routed | r24 |
+| cells | about 48,000 (ceiling 96,000) | 59,961 after synthesis of the patched RTL, 63,836 placed | r24, sign-off |
+| throughput | 28,900 + 554,880 / P cycles a map | 63,580 at P = 16 | r24, bench |
+| port budgets | 380 ps in, 470 ps out, APB 4.5 ns | held by the SDC, port skew 19.3 ps | r24, sign-off |
+| static IR drop | 2.5% per rail | 1.62% (11.3 mV) on VSS, 1.25% (8.8 mV) on VDD, at 130.7 mW, 25 VDD and 20 VSS bump sites as 16 um pads at 50 um | r24, sign-off |
+| DRC, LVS, routing | no class beyond a stock block's | 0 markers judged (98,625 in rules that stock blocks break), LVS clean, 0 routing violations | r24, sign-off |
+| function | bench, coverage, mutants | bench on RTL and both netlists, 100% of lines, 99.5% of branches, mutants 96.7% (95% in control), both planted faults of CORE bit 2 | r24, sign-off |
+| scan | 8 chains within one flop | 8 x 1,111 flops, shift simulation passes on the routed netlist | r24, scan simulation |
+| reset | no control output unknown after reset | passes on the patched RTL, its synthesis and the routed netlist | r24, four-state simulation |
 
 ## Closed and open
 
 Closed since the first full pass (details in `runs/` and Design review): the search region now uses all eight banks (LR-2); P was measured at 12 and kept at 16 (r12); six serious faults from the review of the changes before freeze were settled in the specification or fixed (one RTL change, weight lane 3), each with a directed test (FR-1 to FR-6); three of five mutant survivors got tests that kill them; the rtl check, once listed as a fault of the command, now proves every register, because synthesis maps the register arrays as sign-off reads them (r13); two clean builds repeat exactly at 12 threads (r13); the frozen RTL's first build missed setup by 23.2 ps and failed the clock slew limits, which the setup ECO and the clock tree's gate rules fixed (r14); the last miss, 60.4 ps of clock slew at TT on ingress flops (r15), was mended by placing each leaf driver at its registers (r16). ECO 1 is signed off (r18): r17's corner-spacing markers against held wiring are gone, since the wiring near the change is now routed as ordinary routed nets that the router checks and cannot rip up, and the `rtl` check, which failed in r17 with the machine shared, passed alone and in the release run, so its `tool:` row was taken out.
 
-Release 2.0 (r22): the compact derivative is signed off from a clean build; the tree stage no longer leaves a wire buffer between the clk pin and the root, and registers that the tree builder hangs on inner nets move to leaves where the outline asks (r20); the weight pair stands a halo above the plane pair (r21). `make checks-eco1` now runs the check rules alone, and each build folder's targets come from one set of rules, so make prints no "overriding recipe" warning.
+Release 2.0 (r22, r23, r24): the compact derivative is signed off from a clean build, and one clean `make signoff` and one clean `make signoff-compact` of the release commit give all three verdicts; the tree stage no longer leaves a wire buffer between the clk pin and the root, and registers that the tree builder hangs on inner nets move to leaves where the outline asks (r20); the weight pair stands a halo above the plane pair (r21). `make checks-eco1` now runs the check rules alone, and each build folder's targets come from one set of rules, so make prints no "overriding recipe" warning.
 
 Open, with figure and reason:
 
-- No single `make signoff` of the final commits gave both 3:2 verdicts. Run r19 (`make signoff` of 8d8a2c4) rebuilt release 1.1 and ECO 1 byte-identical to r16 and r18, but its base sign-off failed `rtl` with the machine shared (25 registers behind five that it could not pair, as in r17). The `rtl` check alone, and then the whole base sign-off alone, passed on the same database. The ECO sign-off was not run again. The 3:2 verdicts stand on r18's runs of the same databases. Sign-off's `rtl` check needs the machine to itself: run `make signoff` and `make signoff-compact` one after the other.
-- The compact drop (1.61% on VSS) came out below the plan's estimate of 1.9 to 2.0%. The estimate scaled the worst point by the current a pad carries, but on both outlines the worst point is local (a search bank's pins at the west die edge, or a trunk clock buffer in the band) and set by the current near it and the distance to the nearest pads, which the 50 um pitch keeps. The pad current shows in the median drop of the logic, up 45% (sign-off point voltages of runs r19 and r22; plan, Compact derivative, Grid). The estimate method was wrong, not the grid.
+- Sign-off's `rtl` check needs the machine to itself: it failed on a shared machine in runs r17 and r19 (25 registers behind five that it could not pair) and passed alone each time, and in run r23. Run `make signoff` and `make signoff-compact` one after the other. Why load changes its outcome was not found; the check is sign-off's own and is not changed here.
+- The compact tree stage does not repeat exactly at 12 threads. Three runs of it on the same placement (runs r22 and r24, and one more run of the stage alone from r24's placement) gave three trees that differ from each other in the mirror orientation of one or two cells, which the mirroring optimization at the end of the stage sets; every later stage then differs. Runs r22 and r24 both pass sign-off, with figures within 1.2 ps of slack, 1.5 ps of insertion and 2.0 ps of port skew. The 3:2 tree repeated exactly (runs r19 and r23), and release 1.1 rebuilds byte for byte. Why the mirroring step varies was not found; a compact database is therefore judged by its own sign-off, not by a checksum.
+- The record of run r22 gave TT and FF setup from the worst input-to-register path (+139.9 and +202.7 ps); the worst over all paths, which sign-off records, was +136.1 and +192.6 ps. The tables now give sign-off's figures (run r24).
+- The compact drop (1.61% on VSS in r22, 1.62% in r24) came out below the plan's estimate of 1.9 to 2.0%. The estimate scaled the worst point by the current a pad carries, but on both outlines the worst point is local (a search bank's pins at the west die edge, or a trunk clock buffer in the band) and set by the current near it and the distance to the nearest pads, which the 50 um pitch keeps. The pad current shows in the median drop of the logic, up 45% (sign-off point voltages of runs r19 and r22; plan, Compact derivative, Grid). The estimate method was wrong, not the grid.
 
 - ECO 1's route stage leaves 10 router markers, all between release clock wiring and the rails or clock-gate pins, where the router applies the clock nets' spacing rule to wiring that it reads back; none names a touched net, and sign-off's routing check finds 0 violations (run r18). They cannot be repaired, since those nets have no guides, so the router is stopped after ten passes. The project's check of the touched nets (`flow/eco1_check.py`) counts such markers on untouched nets and does not judge them.
 - `scripts/eco_compare.py` missed changed patches until run r18, since the path walk of a wire leaves them out; it now compares the DEF statements too and was seen to fail on r18's first route database (82 nets outside the touched set).
@@ -110,7 +112,7 @@ Open, with figure and reason:
 | SDC for `func` and `shift` | `build/rpn_head_eco1/views/rpn_head_func.sdc`, `rpn_head_shift.sdc` |
 | clock report, SS and FF on the final SPEF | `build/rpn_head_eco1/checks/clock/clock_report.txt`, committed from run r18 as `runs/r18_eco1_clock_report.txt` |
 
-`make compact-views` builds the same views from the compact derivative's final database into `build/rpn_head_compact`, with the same file names under that folder (clock report committed from run r22 as `runs/r22_compact_clock_report.txt`). It is signed off (run r22).
+`make compact-views` builds the same views from the compact derivative's final database into `build/rpn_head_compact`, with the same file names under that folder (clock report committed from run r24 as `runs/r24_compact_clock_report.txt`). It is signed off (runs r22 and r24).
 
 The integration notes (Integration of rpn_head) give the insertion delay to balance against, the port budgets, pins, scan chains, resets, the bump map, and what must be run again when real memories replace the fakeram models.
 
@@ -147,4 +149,4 @@ The project needs the `signoff` command, Yosys with `read_slang`, OpenROAD, Veri
 | `make compact-TARGET` | runs the base rule TARGET (`place`, `gds`, `check-floorplan`, `image` and so on) for the compact derivative, in `build/rpn_head_compact` with the patched sources and `flow/outline/rpn_head_compact.json`; `make compact-views` gives its GDS and views |
 | `make signoff-compact` | the compact derivative from synthesis to views, `signoff run` of `signoff/rpn_head_compact.toml`, and the project's checks on the compact database |
 
-Each stage reruns only when the content of its inputs changes, and every stage runs at `THREADS = 12`, at which two clean builds give identical databases (run r13). `BUILD_DIR` (default `build/rpn_head`) holds the checkpoints. Each outline's floorplan, macro slots and tree switches stand in `flow/outline/` (3:2 in `rpn_head.json`, compact in `rpn_head_compact.json`). Detailed routes of different builds wait for each other on a lock file (`ROUTE_LOCK`), since each takes up to 30 GB. `make signoff` and `make signoff-compact` are meant to run one after the other, because the `rtl` check of sign-off failed twice on a shared machine (runs r17 and r19) and passed each time when run alone.
+Each stage reruns only when the content of its inputs changes, and every stage runs at `THREADS = 12`, at which two clean builds give identical designs (run r13): in run r23 every written view (DEF, netlist, ECO database) equalled earlier runs', while the database files from global route on differed from r19's in under 750 bytes that no written view carries. `BUILD_DIR` (default `build/rpn_head`) holds the checkpoints. Each outline's floorplan, macro slots and tree switches stand in `flow/outline/` (3:2 in `rpn_head.json`, compact in `rpn_head_compact.json`). Detailed routes of different builds wait for each other on a lock file (`ROUTE_LOCK`), since each takes up to 30 GB. `make signoff` and `make signoff-compact` are meant to run one after the other, because the `rtl` check of sign-off failed twice on a shared machine (runs r17 and r19) and passed each time when run alone, and in both sign-offs of run r23, which had the machine to itself.
