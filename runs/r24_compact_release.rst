@@ -1,7 +1,7 @@
 r24: compact derivative built and signed off from the release 2.0 commit
 ========================================================================
 
-``make signoff-compact RECORD=1 THREADS=12`` of commit e5c508a (release 2.0) in a fresh clone with an empty build folder, started after run r23 (``make signoff`` of the same commit) had ended, with no other run on the machine during its sign-off. It ran without a break in 83.4 minutes, from the patched sources to GDS and views, then sign-off and the project's checks. No make printed an "overriding recipe" warning. Commit e5c508a reads the same files as commit eaa5bff of run r22.
+``make signoff-compact RECORD=1 THREADS=12`` of commit e5c508a (release 2.0) in a fresh clone with an empty build folder, started after run r23 (``make signoff`` of the same commit) had ended, with no other flow run beside it (a few single-thread reads of r22 and r24 files ran during its sign-off). It ran without a break in 83.4 minutes, from the patched sources to GDS and views, then sign-off and the project's checks. No make printed an "overriding recipe" warning. Commit e5c508a reads the same files as commit eaa5bff of run r22.
 
 Sign-off::
 

@@ -10,7 +10,7 @@ Release 2.0 is the commit that carries this README; the commits after eaa5bff ch
 
 ![Routed layout of the compact derivative, run r24, filler cells left out: search pairs at the west end of both rows, the clock space in the north row, template and plane pairs to the east, the pin space in the south row, the weight pair over plane pair 3, 4, and the logic in the band, the spaces and the pin channels](runs/r24_compact_routed.png)
 
-The verdict comes from run r24, a clean `make signoff-compact RECORD=1` of commit e5c508a (release 2.0) in a fresh clone with an empty build folder, at 12 threads, run after the 3:2 release run r23 of the same commit with the machine to itself: `SIGNOFF PASS rpn_head_compact: 29 passed` (frozen, antenna, rebuilt, levels and record not applicable), and the project's checks in the same make pass (clock report 18 of 18 targets, scan shift on all 8 chains, four-state reset on the patched RTL, its synthesis and the routed netlist, floorplan check). Run r22, the same make of commit eaa5bff, which reads the same files, had passed as well; its figures differ from r24's by at most 1.2 ps of slack, 1.5 ps of insertion and 2.0 ps of port skew, since the tree stage on this outline does not repeat exactly (open items below). Three faults showed on the way and were fixed at their cause (runs r20 and r21): a wire buffer that the clock net repair left between the clk pin and the root, registers that the tree builder hung on inner tree nets, which the leaf balance then padded, and a weight pair set so close to the plane pair that the wire onto its lowest pin broke M4 spacing. The compact derivative's database and views (`make compact-views`) are the hand-off for the square slot.
+The verdict comes from run r24, a clean `make signoff-compact RECORD=1` of commit e5c508a (release 2.0) in a fresh clone with an empty build folder, at 12 threads, run after the 3:2 release run r23 of the same commit, with no other flow run beside it: `SIGNOFF PASS rpn_head_compact: 29 passed` (frozen, antenna, rebuilt, levels and record not applicable), and the project's checks in the same make pass (clock report 18 of 18 targets, scan shift on all 8 chains, four-state reset on the patched RTL, its synthesis and the routed netlist, floorplan check). Run r22, the same make of commit eaa5bff, which reads the same files, had passed as well; its figures differ from r24's by at most 1.2 ps of slack, 1.5 ps of insertion and 2.0 ps of port skew, since the tree stage on this outline does not repeat exactly (open items below). Three faults showed on the way and were fixed at their cause (runs r20 and r21): a wire buffer that the clock net repair left between the clk pin and the root, registers that the tree builder hung on inner tree nets, which the leaf balance then padded, and a weight pair set so close to the plane pair that the wire onto its lowest pin broke M4 spacing. The compact derivative's database and views (`make compact-views`) are the hand-off for the square slot.
 
 The 3:2 block is unchanged, and both of its verdicts come from one make of the release 2.0 commit. Run r23, `make signoff RECORD=1` of commit e5c508a in a fresh clone with an empty build folder and no other run on the machine, rebuilt release 1.1 byte for byte (its final DEF matches the sha256 of r16's in `runs/r16_final_def.sha256`) and gave `SIGNOFF PASS rpn_head: 28 passed`, then built the ECO 1 database byte-identical to run r18's and gave `SIGNOFF PASS rpn_head_eco1: 30 passed`, in 150 minutes without a break. The recording left `runs/signoff.csv` unchanged, and the project's checks pass on both databases, with clock reports equal line for line to r16's and r18's. The 3:2 figures below are therefore r18's, which r23 repeats, and release 1.2 (the ECO 1 database) stays the hand-off of the 3:2 block. Run r19, the same make of commit 8d8a2c4 with the compact builds beside it, had failed the base sign-off's `rtl` check and passed it alone (record of run r19).
 
