@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 COMMON := flow/common.tcl flow/platform.tcl
 
 .PHONY: signoff signoff-base check-release-def bump-sources check-bump-sources check-bump-sources-fail ci all synth floorplan pdn scan global_place stitch place image \
-        check-floorplan check-floorplan-selftest clean FORCE
+        check-floorplan check-floorplan-selftest check-floorplan-utilization-fail clean FORCE
 
 all: place check-floorplan
 
@@ -95,17 +95,36 @@ check-floorplan: $(B)/2_floorplan.odb
 
 # The check must fail on settings that break the targets or the outline:
 # signal layers up to M9, a utilization 7 points off, and the first two
-# slots of the north row swapped.
+# slots of the north row swapped. The copy keeps the settings file's name,
+# which keys the outline's targets.
 check-floorplan-selftest: $(B)/2_floorplan.odb
 	@rm -rf $(B)/selftest && mkdir -p $(B)/selftest
 	@sed 's/^set signal_layers .*/set signal_layers M2-M9/' flow/platform.tcl > $(B)/selftest/platform.tcl
-	@python3 tests/break_outline.py $(OUTLINE) $(B)/selftest/outline.json
-	@if openroad -python -exit flow/check_floorplan.py $(CHECK_STAGE) $(B)/selftest/outline.json \
+	@python3 tests/break_outline.py $(OUTLINE) $(B)/selftest/$(notdir $(OUTLINE))
+	@if openroad -python -exit flow/check_floorplan.py $(CHECK_STAGE) $(B)/selftest/$(notdir $(OUTLINE)) \
 	    $(B)/selftest/platform.tcl $(CHECK_LEGAL) > $(B)/selftest/check.log 2>&1; then \
 	  echo "check_floorplan passed wrong settings"; exit 1; fi
-	@for message in "signal_layers reaches M9" "core area .* is not" "row north reads"; do \
+	@for message in "signal_layers reaches M9" "settings .* give utilization" "row north reads"; do \
 	  grep -q "FAIL $$message" $(B)/selftest/check.log || { echo "check_floorplan did not report: $$message"; exit 1; }; done
 	@echo "check_floorplan failed on each wrong setting, as it must"
+
+# A floorplan built faithfully from 3:2 settings at 55% utilization must
+# fail on the settings and on the built core, which follow the settings
+# and not the specification's 53%.
+check-floorplan-utilization-fail: $(B)/1_synth.v
+	@rm -rf $(B)/utilization_fail && mkdir -p $(B)/utilization_fail/reports
+	cp $(B)/1_synth.v $(B)/utilization_fail/ && cp $(B)/reports/synth_stat.txt $(B)/utilization_fail/reports/
+	python3 -c "import json, sys; o = json.load(open(sys.argv[1])); o['utilization'] = 0.55; \
+	  json.dump(o, open(sys.argv[2], 'w'), indent=2)" flow/outline/rpn_head.json $(B)/utilization_fail/rpn_head.json
+	BUILD_DIR=$(B)/utilization_fail OUTLINE=$(B)/utilization_fail/rpn_head.json $(OPENROAD) flow/floorplan.tcl \
+	  > $(B)/utilization_fail/floorplan.log 2>&1
+	@if openroad -python -exit flow/check_floorplan.py $(B)/utilization_fail/2_floorplan.odb \
+	    $(B)/utilization_fail/rpn_head.json flow/platform.tcl > $(B)/utilization_fail/check.log 2>&1; then \
+	  echo "check_floorplan passed 3:2 settings at 55% utilization"; exit 1; fi
+	@for message in "settings rpn_head give utilization 0.55, the target is 0.53" "core area .* is not"; do \
+	  grep -q "FAIL $$message" $(B)/utilization_fail/check.log || \
+	    { grep FAIL $(B)/utilization_fail/check.log | head -3; echo "check_floorplan did not report: $$message"; exit 1; }; done
+	@echo "check_floorplan failed on 3:2 settings at 55% utilization and on the core built from them, as it must"
 
 # LAYOUT PICTURE
 IMAGE_STAGE ?= 7_place

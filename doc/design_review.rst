@@ -281,7 +281,7 @@ ECO 1 adds ``CORE`` bit 2 (weight memory busy) to the signed-off release 1.1 dat
      - "The cycle in which the core takes the read" could be read as the capture cycle. With a pointwise start decided in that cycle the bit reads 1, since it is sampled one cycle later.
      - minor
      - Specification corrected: the bit shows the state in the cycle after the one in which the core captures the request.
-     - Covered by the bench's check of every ``CORE`` read against the phase windows.
+     - The workload run aims ``CORE`` reads at the start of a pointwise phase, which the phase windows leave unjudged. The stream is released so that the setup edge falls early, midway and late in a clk cycle, and three reads sample the phase's first cycle (bit 2 = 1) and one the cycle of the decision (bit 2 = 0). A bit taken from ``pw_reading || bias_loading`` fails them and is planted as a fault in the ECO and compact configurations.
    * - EC-4
      - At P = 12 a pointwise phase ends one cycle after its last read, and bit 2 still reads 1 in that cycle, while the text said "to its last read".
      - minor

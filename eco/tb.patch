@@ -1,6 +1,6 @@
 --- a/tb/rpn_head_tb.sv
 +++ b/tb/rpn_head_tb.sv
-@@ -458,6 +458,303 @@
+@@ -458,6 +458,306 @@
      endcase
    end
  
@@ -48,6 +48,8 @@
 +  longint last_search_read = 0;
 +  longint core_reset_fall = 0;
 +  logic   packet_open = 1'b0;
++  longint correlation_first = -1;                   // first read of the latest correlation
++  longint access_setup_cycle = 0;                   // clk cycle that holds the setup edge of the last access
 +
 +  // bias loads
 +  // The grant of a lane 3 write comes at least one apb_pclk period before apb_pready, behind the
@@ -87,6 +89,7 @@
 +  endfunction
 +
 +  function automatic void note_correlation_start(input longint first);
++    correlation_first = first - 1;
 +    if (phase_count != 0 && phase_end[phase_count - 1] > first)
 +      phase_end[phase_count - 1] = first;
 +  endfunction
@@ -304,7 +307,7 @@
    // SEARCH BANKS
    // Search word a, beat a of a search packet, is held in bank a[2:0] at row a[10:3], so every
    // packet writes all eight banks and every correlation reads all eight. The banks are found by
-@@ -579,6 +876,14 @@
+@@ -579,6 +879,14 @@
          burst_reads[b] += count;
          step_reads += count;
        end
@@ -319,7 +322,7 @@
        if (!core_checks || core_near_reset)
          burst_cut = 1'b1;
        else if (step_reads > 1)
-@@ -642,6 +947,7 @@
+@@ -642,6 +950,7 @@
                              output logic [31:0] read_data, output logic error, output int waits,
                              output logic aborted);
      int reset_edges;
@@ -327,15 +330,16 @@
      aborted = 1'b0;
      read_data = '0;
      error = 1'b0;
-@@ -654,6 +960,7 @@
+@@ -654,6 +963,8 @@
      apb_paddr = address;
      apb_pwdata = data;
      @(posedge apb_pclk);
 +    setup_cycle = cycle;
++    access_setup_cycle = cycle;
      if (!apb_presetn)
        reset_edges++;
      #1;
-@@ -678,6 +985,7 @@
+@@ -678,6 +989,7 @@
          break;
        end
      end
@@ -343,7 +347,7 @@
      #1;
      bus_idle();
    endtask
-@@ -897,6 +1205,324 @@
+@@ -897,6 +1209,538 @@
                       first, first + count - 1, done, count));
    endtask
  
@@ -655,10 +659,224 @@
 +    idle_reads(2);
 +  endtask
 +
++  // POINTWISE START READS
++  // CORE reads aimed at the first cycle of a pointwise phase, where bit 2 must read 1, and at the
++  // cycle before it, in which the start is decided and bit 2 must read 0. The request rises at the
++  // apb_pclk edge that samples the setup phase and the core captures it after its two synchronizer
++  // stages, so bit 2 shows the third clk cycle after the one that holds that edge. The phase begins
++  // with the first read of the plane banks, which the weight memory reads in the same cycle.
++  localparam int     START_TRIALS  = 5;
++  localparam longint APB_PERIOD_PS = 10000;
++  localparam int     PLANE_GAP     = 16;
++
++  int          plane_trace [8];
++  int          plane_banks = 0;
++  int unsigned plane_reads_seen = 0;
++  int          plane_idle = PLANE_GAP;
++  int          plane_phases = 0;
++  longint      plane_first = -1;                     // first cycle of the latest pointwise phase
++  int          start_reads_first = 0;
++  int          start_reads_decided = 0;
++
++  function automatic logic plane_path(input string path);
++    for (int i = 0; i + 8 < path.len(); i++)
++      if (path.substr(i, i + 7) == "g_plane[")
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
++  initial begin
++    #1;
++    for (int i = 0; i < fakeram_256x128_trace::enrolled && i < fakeram_256x128_trace::INSTANCES; i++)
++      if (plane_banks < 8 && plane_path(fakeram_256x128_trace::path[i])) begin
++        plane_trace[plane_banks] = i;
++        plane_banks++;
++      end
++  end
++
++  // A phase reads the plane in every cycle at P = 16, so a read after a long gap begins one.
++  always @(negedge clk) begin
++    int unsigned total;
++    total = 0;
++    for (int b = 0; b < plane_banks; b++)
++      total += fakeram_256x128_trace::reads[plane_trace[b]];
++    if (total != plane_reads_seen) begin
++      if (plane_idle >= PLANE_GAP) begin
++        plane_first = cycle - 1;
++        plane_phases++;
++      end
++      plane_idle = 0;
++    end
++    else if (plane_idle < PLANE_GAP)
++      plane_idle++;
++    plane_reads_seen = total;
++  end
++
++  // EDGE TIMES
++  // Both clocks are exact, so edge times in ps follow from their first edges. $realtime is not
++  // used, because it reads whole ns here.
++  longint apb_edges = 0;
++
++  always @(posedge apb_pclk)
++    apb_edges++;
++
++  function automatic longint period_ps();
++    return longint'($rtoi(clk_low * 1000.0 + 0.5)) + longint'($rtoi(clk_high * 1000.0 + 0.5));
++  endfunction
++
++  // start of clk cycle target, which the target-th rising edge begins
++  function automatic longint cycle_start_ps(input longint target);
++    return longint'($rtoi(clk_low * 1000.0 + 0.5)) + (target - 1) * period_ps();
++  endfunction
++
++  function automatic longint apb_first_ps();
++    return longint'($rtoi((apb_phase + 5.0) * 1000.0 + 0.5));
++  endfunction
++
++  // first apb_pclk edge at or after the start of clk cycle target
++  function automatic longint apb_edge_from(input longint target);
++    longint offset;
++    offset = cycle_start_ps(target) - apb_first_ps();
++    return apb_first_ps() + ((offset + APB_PERIOD_PS - 1) / APB_PERIOD_PS) * APB_PERIOD_PS;
++  endfunction
++
++  // clk cycle that holds an edge, and the edge's place in it as a fraction of the period
++  function automatic longint cycle_of(input longint edge_ps, output real residue);
++    longint offset;
++    offset = edge_ps - cycle_start_ps(1);
++    residue = real'(offset % period_ps()) / real'(period_ps());
++    return 1 + offset / period_ps();
++  endfunction
++
++  // Trial 0 measures the delay from the stream's release to the phase start, which is fixed after a
++  // core reset. Trials 1 to 3 release the stream so that an apb_pclk edge falls early, midway or late
++  // in the clk cycle that samples the first cycle of the phase, and trial 4 aims at the decision.
++  task automatic start_read_trial(input int trial, inout longint start_delay);
++    longint stream_start;
++    longint setup;
++    longint sampled;
++    longint edge_ps;
++    longint phase_first;
++    longint edges_before;
++    real    residue;
++    real    lowest;
++    real    highest;
++    int     offset;
++    int     phases_seen;
++    logic [31:0] read_data;
++    logic   error;
++    int     waits;
++    logic   aborted;
++    logic   expected;
++    string  place;
++
++    offset = trial == 4 ? -1 : 0;
++    lowest = trial == 1 ? 0.05 : trial == 3 ? 0.65 : 0.35;
++    highest = trial == 1 ? 0.35 : trial == 3 ? 0.95 : 0.65;
++
++    // A core reset cuts the phase of the trial before and gives each trial the same start.
++    core_reset_now();
++    repeat (100) @(posedge clk);
++    @(negedge clk);
++    stream_start = cycle + 100;
++    edge_ps = -1;
++    if (trial != 0)
++      for (longint candidate = cycle + 100; candidate < cycle + 1100 && edge_ps < 0; candidate++) begin
++        edge_ps = apb_edge_from(candidate + start_delay + offset - 3);
++        setup = cycle_of(edge_ps, residue);
++        if (setup == candidate + start_delay + offset - 3 && residue >= lowest && residue < highest)
++          stream_start = candidate;
++        else
++          edge_ps = -1;
++      end
++    if (trial != 0 && edge_ps < 0) begin
++      fail($sformatf("pointwise start read %0d: no stream release puts an apb_pclk edge at %.2f to %.2f of the cycle",
++                     trial, lowest, highest));
++      return;
++    end
++
++    // frame on target 4
++    phases_seen = plane_phases;
++    stall_until = stream_start;
++    resend(13, 4'hC, TEMPLATE_BEATS);
++    resend(14, 4'h4, SEARCH_BEATS);
++
++    // Trial 0 reads at the first clear edge that samples the predicted first cycle or later.
++    if (trial == 0) begin
++      wait (correlation_first >= stream_start);
++      @(negedge clk);
++      edge_ps = apb_edge_from(correlation_first + CORR_READS - 3);
++      setup = cycle_of(edge_ps, residue);
++      while (residue < 0.05 || residue >= 0.95) begin
++        edge_ps += APB_PERIOD_PS;
++        setup = cycle_of(edge_ps, residue);
++      end
++    end
++
++    // read, set up at the edge before
++    edges_before = (edge_ps - apb_first_ps()) / APB_PERIOD_PS;
++    wait (apb_edges == edges_before);
++    apb_access(1'b0, CORE_ADDRESS, 32'h0, read_data, error, waits, aborted);
++    if (access_setup_cycle != setup)
++      fail($sformatf("pointwise start read %0d: setup edge in clk cycle %0d, %0d from the edge times", trial,
++                     access_setup_cycle, setup));
++    sampled = access_setup_cycle + 3;
++    wait (plane_phases > phases_seen);
++    phase_first = plane_first;
++
++    // judgement
++    if (trial == 0)
++      start_delay = phase_first - stream_start;
++    else if (sampled != phase_first + offset)
++      fail($sformatf("pointwise start read %0d: sampled clk cycle %0d, aimed at %0d, the phase began in %0d", trial,
++                     sampled, phase_first + offset, phase_first));
++    if (aborted || error) begin
++      fail($sformatf("pointwise start read %0d failed", trial));
++      return;
++    end
++    expected = sampled >= phase_first;
++    if (sampled == phase_first)
++      place = "the first cycle of the pointwise phase";
++    else if (sampled + 1 == phase_first)
++      place = "the cycle in which the pointwise start is decided";
++    else
++      place = $sformatf("%0d cycles from the first cycle of the pointwise phase", sampled - phase_first);
++    if (read_data[2] != expected)
++      fail($sformatf("pointwise start read %0d: CORE read sampled in clk cycle %0d, %s, shows bit 2 = %0d (setup edge at %.2f of its clk cycle)",
++                     trial, sampled, place, read_data[2], residue));
++    start_reads_first += int'(sampled == phase_first);
++    start_reads_decided += int'(sampled + 1 == phase_first);
++    $display("pointwise start read %0d: setup edge at %.2f of clk cycle %0d, sampled %0d cycles from the phase start, bit 2 = %0d",
++             trial, residue, access_setup_cycle, sampled - phase_first, read_data[2]);
++  endtask
++
++  task automatic start_read_part();
++    longint start_delay;
++    if (plane_banks == 0) begin
++      fail("no trace of the plane banks");
++      return;
++    end
++    timeout_cycles = cycle + START_TRIALS * 40000;
++    gap_probability = 0;
++    start_delay = 0;
++    for (int trial = 0; trial < START_TRIALS; trial++)
++      start_read_trial(trial, start_delay);
++
++    // cut the last phase
++    core_reset_now();
++    repeat (200) @(posedge clk);
++    $display("pointwise start reads: %0d in the first cycle of a phase, %0d in the cycle of its decision, phase start %0d clk cycles after the stream",
++             start_reads_first, start_reads_decided, start_delay);
++    if (start_reads_first < 3 || start_reads_decided < 1)
++      fail("pointwise start reads missed the first cycle of the phase or its decision");
++  endtask
++
 +  // parts by run
 +  task automatic release_parts();
-+    if (test_name == "workload")
++    if (test_name == "workload") begin
 +      update_in_phase_part();
++      start_read_part();
++    end
 +    else if (test_name == "core_reset")
 +      update_reset_part();
 +    else if (test_name == "apb_reset")
@@ -668,7 +886,7 @@
    // WATCHDOG
    always @(posedge clk)
      if (timeout_cycles > 0 && cycle > timeout_cycles) begin
-@@ -1096,8 +1722,14 @@
+@@ -1096,8 +1940,14 @@
        fail("no weight write of the sweep met the last correlation read of its frame");
    endtask
  
@@ -683,7 +901,7 @@
      if (frames_done != frames || frame_beat != 0)
        fail($sformatf("%0d proposal packets complete and %0d beats of another, %0d expected", frames_done, frame_beat, frames));
      if (packets_finished != packets_queued)
-@@ -1125,6 +1757,7 @@
+@@ -1125,6 +1975,7 @@
      int tries;
      logic matched;
      logic [31:0] expected;
@@ -691,7 +909,7 @@
  
      for (int i = 0; i < PACKETS; i++) begin
        packet_base[i] = 0;
-@@ -1184,8 +1817,10 @@
+@@ -1184,8 +2035,10 @@
        arg_c = op[63:32];
        arg_d = op[31:0];
        case (code)
@@ -703,7 +921,7 @@
  
          OP_SEND: begin
            packet_base[packets_queued] = arg_a;
-@@ -1224,16 +1859,18 @@
+@@ -1224,16 +2077,18 @@
            apb_checked(1'b0, arg_a[11:0], 32'h0, arg_d[1:0], read_data, error);
            if (verbose)
              $display("step %0d at clk cycle %0d: read %03h = %08h pslverr %0d", step, cycle, arg_a[11:0], read_data, error);
@@ -727,7 +945,7 @@
            else if (arg_a[18]) begin
              if (outcome_known[arg_a[17:12]] && outcome_done[arg_a[17:12]] != matched)
                fail($sformatf("read of %03h gave %08h: the access was %s, expected %s", arg_a[11:0], read_data,
-@@ -1248,16 +1885,18 @@
+@@ -1248,16 +2103,18 @@
            if (!outcome_known[arg_a[17:12]])
              fail($sformatf("outcome %0d unknown for read of %03h", arg_a[17:12], arg_a[11:0]));
            expected = outcome_done[arg_a[17:12]] ? arg_b : arg_c;
@@ -749,7 +967,7 @@
                break;
              tries++;
              if (tries >= int'(arg_d)) begin
-@@ -1267,8 +1906,13 @@
+@@ -1267,8 +2124,13 @@
            end
          end
  

@@ -6,6 +6,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from outline_targets import outline_target, settings_misses  # noqa: E402
+
 database_file, outline_file, platform_file = sys.argv[1:4]
 legal = "legal" in sys.argv[4:]
 failures = []
@@ -32,8 +35,11 @@ def layer_number(name):
 # FLOW SETTINGS
 with open(outline_file) as handle:
     outline = json.load(handle)
-utilization = outline["utilization"]
-aspect = outline["aspect"]
+outline_name, target_outline = outline_target(outline_file)
+for message in settings_misses(outline_file):
+    check(False, message)
+utilization = target_outline["utilization"]
+aspect = target_outline["aspect"]
 channel = outline["channel"]
 halo = outline["halo"]
 big_height = 84.0
@@ -54,7 +60,7 @@ def um(value):
 
 # UTILIZATION
 # The core is sized from the synthesized cell area plus the macro footprints
-# at the planned utilization. Yosys counts a macro at its Liberty area, which
+# at the target utilization. Yosys counts a macro at its Liberty area, which
 # is smaller than its footprint, so that is taken out again.
 build_dir = os.path.dirname(database_file)
 lib_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")

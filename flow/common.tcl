@@ -80,6 +80,51 @@ proc flow_dont_use {} {
   set_dont_use $dont_use_cells
 }
 
+# MIRRORING
+# optimize_mirroring takes its candidates from nets sorted by wire length,
+# and nets of equal length keep the order of a hash map keyed on their
+# memory addresses. Nets made during a stage get addresses that vary with
+# the thread schedule, so one compact placement gave three clock trees that
+# differed in the orientation of one or two cells. The command therefore
+# runs on a freshly loaded copy of the database in a process of its own,
+# where the addresses follow the load order, and the orientations come back.
+set flow_dir [file dirname [info script]]
+
+proc repeatable_mirroring {padding} {
+  global build_dir flow_dir
+  set scratch $build_dir/mirroring
+  file mkdir $scratch
+  write_db $scratch/in.odb
+  puts [exec env MIRROR_IN=$scratch/in.odb MIRROR_OUT=$scratch/orient.txt MIRROR_PADDING=$padding \
+    openroad -no_init -exit -threads 1 $flow_dir/mirroring.tcl 2>@1]
+  set block [ord::get_db_block]
+  set channel [open $scratch/orient.txt]
+  set changed 0
+  set count 0
+  while {[gets $channel line] >= 0} {
+    # Names carry escaped brackets, so the line is split, not read as a list.
+    lassign [split $line " "] name orient x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "mirroring returned an unknown instance $name"
+    }
+    if {[$inst getOrient] ne $orient} {
+      $inst setLocationOrient $orient
+      incr changed
+    }
+    if {[$inst getLocation] ne [list $x $y]} {
+      error "mirroring moved $name to $x $y"
+    }
+    incr count
+  }
+  close $channel
+  if {$count != [llength [$block getInsts]]} {
+    error "mirroring returned $count of [llength [$block getInsts]] instances"
+  }
+  file delete -force $scratch
+  puts "mirroring: $changed instances take the orientation of a fresh load"
+}
+
 # SUPPLY CHECK
 # Every supply pin of every instance must sit on a supply net.
 proc require_supplies_connected {} {

@@ -17,6 +17,34 @@ set_wire_rc -clock -layers {M5 M6}
 set block [ord::get_db_block]
 set clock_buffer BUFx12f_ASAP7_75t_SL
 
+# STEP DIGESTS
+# With CTS_DIGEST_DIR set, the stage writes every instance (name, master,
+# location, orientation, status, in database order) and every net (name,
+# type, pins in database order) after each of its steps, so that runs from
+# one placement can be compared step by step. The database is not changed.
+proc step_digest {step} {
+  if {![info exists ::env(CTS_DIGEST_DIR)]} return
+  global block
+  file mkdir $::env(CTS_DIGEST_DIR)
+  set channel [open $::env(CTS_DIGEST_DIR)/$step.txt w]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    puts $channel "inst [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]"
+  }
+  foreach net [$block getNets] {
+    set pins {}
+    foreach term [$net getITerms] {
+      lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    foreach term [$net getBTerms] {
+      lappend pins "port:[$term getName]"
+    }
+    puts $channel "net [$net getName] [$net getSigType] $pins"
+  }
+  close $channel
+}
+step_digest 00_loaded
+
 proc micron {dbu} {
   return [expr {$dbu / 1000.0}]
 }
@@ -187,6 +215,7 @@ foreach gate $gates {
   puts "gate [$gate getName]: [llength $pins] registers in $parts groups"
 }
 global_connect
+step_digest 01_gates
 
 # TREE
 # The tree builder balances the free registers below the spine, each gated
@@ -200,6 +229,7 @@ clock_tree_synthesis -clk_nets $tree_nets \
   -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
   -repair_clock_nets
+step_digest 02_tree
 
 # The tree builder moves the root buffer to the middle of the sinks, where
 # it puts its own first buffer too. The root goes back under the clk pin, so
@@ -232,8 +262,10 @@ while {[set buffer [port_buffer $port_net $root]] ne ""} {
   odb::dbNet_destroy $out_net
 }
 
+step_digest 03_port_buffer
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+step_digest 04_placed
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -436,11 +468,13 @@ foreach root $tree_roots {
     incr moved [center_leaf $net]
   }
 }
+step_digest 05_leaves_moved
 puts "$moved leaf driver moves, $reassigned registers moved to a nearer leaf"
 if {$moved || $reassigned} {
   detailed_placement
   estimate_parasitics -placement
 }
+step_digest 06_leaves_placed
 
 # SRAM LEAVES
 # Each SRAM clock pin gets its own leaf buffer beside the pin, fed from the
@@ -476,6 +510,7 @@ foreach term $sram_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+step_digest 07_sram_leaves
 
 # GATES ON THE SPINE
 # Each unit clock gate hangs on the tree net whose arrival, plus the gate and
@@ -569,6 +604,8 @@ foreach gate $gates {
     [$gate getName] $branch $wanted [$best getName] [net_slew $best] [gated_mean $gate]]
 }
 
+step_digest 08_gates_on_spine
+
 # DRIVER SIZES
 # Tree nodes that feed many leaves get a stronger buffer, which takes the
 # slow slew off the leaves in the dense corners of the band.
@@ -596,6 +633,7 @@ foreach net $tree_nets {
   }
 }
 puts "$resized tree drivers resized to $strong_buffer"
+step_digest 09_sizes
 estimate_parasitics -placement
 
 # LEAF BALANCE
@@ -656,8 +694,10 @@ for {set round 0} {$round < 3} {incr round} {
   puts [format "balance round %d: latest leaf %.1f ps, %d leaves padded" $round $latest $count]
   if {$count == 0} break
 }
+step_digest 10_balance
 detailed_placement
 estimate_parasitics -placement
+step_digest 11_balance_placed
 
 report_clock_classes clk $build_dir/reports/cts_tree_classes.rpt
 
@@ -671,7 +711,9 @@ estimate_parasitics -placement
 # Both corners are loaded, so setup is repaired where it binds at SS and hold
 # at FF. The hold cells are barred elsewhere in the flow and freed here.
 repair_timing -setup -repair_tns 100
+step_digest 12_setup
 detailed_placement
+step_digest 13_setup_placed
 estimate_parasitics -placement
 
 set before_hold {}
@@ -681,8 +723,11 @@ foreach inst [$block getInsts] {
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
+step_digest 14_hold
 detailed_placement
-optimize_mirroring
+step_digest 15_hold_placed
+repeatable_mirroring 1
+step_digest 16_mirrored
 estimate_parasitics -placement
 
 # HOLD CELL SHARE
@@ -716,4 +761,5 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_clock_skew -digits 1
 
+step_digest 17_final
 save_checkpoint 8_cts

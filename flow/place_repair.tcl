@@ -19,7 +19,7 @@ report_stage repair_design
 # the clock tree.
 repair_timing -setup -repair_tns 100
 detailed_placement
-optimize_mirroring
+repeatable_mirroring 0
 estimate_parasitics -placement
 
 global_connect

@@ -42,6 +42,7 @@ step signoff-eco-function signoff run signoff/rpn_head_eco1.toml -D eco="$eco_bu
 step flow make place BUILD_DIR="$build" THREADS="$threads"
 step floorplan-check make check-floorplan BUILD_DIR="$build"
 step floorplan-check-bad-input make check-floorplan-selftest BUILD_DIR="$build"
+step floorplan-check-wrong-utilization make check-floorplan-utilization-fail BUILD_DIR="$build" THREADS="$threads"
 step signoff-early signoff run signoff/rpn_head.toml --early "$build/7_place.odb" --out build/ci/early
 step power-sources make check-bump-sources BUILD_DIR="$build" THREADS="$threads"
 step power-sources-bad-input make check-bump-sources-fail BUILD_DIR="$build" THREADS="$threads"

@@ -5,6 +5,9 @@ import json
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from outline_targets import outline_target, settings_misses  # noqa: E402
+
 # TARGETS
 INSERTION_MAX_PS = 350.0
 SKEW_MAX_PS = 80.0
@@ -135,11 +138,16 @@ def main():
     check(results, "SLVT share of cells", slvt_pct, SLVT_MAX_PCT, "<=")
     start = first["utilization"].get("start")
     if start is not None:
-        planned = round(100.0 * json.loads(args.outline.read_text())["utilization"], 2)
+        planned = round(100.0 * outline_target(args.outline)[1]["utilization"], 2)
         offset = abs(start - planned)
         results.append({"check": "starting utilization", "value": round(start, 2),
                         "limit": planned, "relation": f"within {START_UTILIZATION_TOLERANCE}",
                         "met": offset <= START_UTILIZATION_TOLERANCE, "estimate": False})
+    outline_misses = settings_misses(args.outline)
+    results.append({"check": "outline settings at the target", "value": len(outline_misses),
+                    "limit": 0, "relation": "==", "met": not outline_misses, "estimate": False})
+    for message in outline_misses:
+        print(f"clock report: {message}", file=sys.stderr)
     misses = [result for result in results if not result["met"]]
 
     # TEXT REPORT

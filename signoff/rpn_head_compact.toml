@@ -11,8 +11,9 @@ odb = "$compact/final/rpn_head.odb"
 gds = "$compact/final/rpn_head.gds"
 
 # FAULTS OF THE PATCHED BENCH
-# The bench's checks of CORE bit 2 must fail on the release 1.1 RTL and on a
-# busy bit that leaves out the bias load.
+# The bench's checks of CORE bit 2 must fail on the release 1.1 RTL, on a
+# busy bit that leaves out the bias load, and on one that misses the first
+# cycle of a pointwise phase.
 [[fault]]
 name = "bit2_release_rtl"
 build = "cp rtl/rpn_apb_regs.sv rtl/rpn_frame_ctrl.sv rtl/rpn_head.sv build/rpn_head_compact/src/rtl/"
@@ -21,4 +22,9 @@ fails = "bench"
 [[fault]]
 name = "bit2_pointwise_only"
 build = "sed -i 's/assign weight_busy  = pw_phase || bias_loading;/assign weight_busy  = pw_phase;/' build/rpn_head_compact/src/rtl/rpn_frame_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "bit2_first_cycle"
+build = "sed -i 's/assign weight_busy  = pw_phase || bias_loading;/assign weight_busy  = pw_reading || bias_loading;/' build/rpn_head_compact/src/rtl/rpn_frame_ctrl.sv"
 fails = "bench"

@@ -34,8 +34,9 @@ figure = "nets_rerouted"
 max = 22
 
 # FAULTS OF THE ECO
-# The bench's checks of bit 2 must fail on the release RTL and on a busy bit
-# that leaves out the bias load.
+# The bench's checks of bit 2 must fail on the release RTL, on a busy bit
+# that leaves out the bias load, and on one that misses the first cycle of a
+# pointwise phase.
 [[fault]]
 name = "bit2_release_rtl"
 build = "cp rtl/rpn_apb_regs.sv rtl/rpn_frame_ctrl.sv rtl/rpn_head.sv build/rpn_head_eco1/src/rtl/"
@@ -44,4 +45,9 @@ fails = "bench"
 [[fault]]
 name = "bit2_pointwise_only"
 build = "sed -i 's/assign weight_busy  = pw_phase || bias_loading;/assign weight_busy  = pw_phase;/' build/rpn_head_eco1/src/rtl/rpn_frame_ctrl.sv"
+fails = "bench"
+
+[[fault]]
+name = "bit2_first_cycle"
+build = "sed -i 's/assign weight_busy  = pw_phase || bias_loading;/assign weight_busy  = pw_reading || bias_loading;/' build/rpn_head_eco1/src/rtl/rpn_frame_ctrl.sv"
 fails = "bench"
