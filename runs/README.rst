@@ -232,3 +232,12 @@ Each row is one run of the flow on the full design. Setup and hold are worst sla
      - 0 judged
      - 8,936
      - ``r24_compact_release.rst``, ``r24_compact_clock_report.txt``, ``r24_compact_routed.png``
+   * - r25
+     - compact tree stage from r24's placement, many times, with a digest after each step: only ``optimize_mirroring`` differs, its candidate order follows net addresses; with the fresh-load mirroring three stages are byte-identical, and the 3:2 place and tree stages equal r23's
+     - +5.1 (tree stage, placement parasitics)
+     - 0
+     - +9.1
+     - not run
+     - not run
+     - 8,890 (compact, after the tree stage)
+     - ``r25_tree_stage_repeatability.rst``
