@@ -42,7 +42,7 @@ rpn_head_eco1,hold_slack_ns,0.002837
 rpn_head_eco1,map_cycles_over_plan,0
 rpn_head_eco1,max_delays_ns,10.943
 rpn_head_eco1,period_ns,0.943
-rpn_head_eco1,power_mw,130.221
+rpn_head_eco1,power_mw,130.344
 rpn_head_eco1,setup_slack_ns,0.022741
 rpn_head_eco1,synth_cells,59961
 rpn_head_eco1,timed_endpoints,40774
