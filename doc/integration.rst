@@ -100,7 +100,7 @@ Power
 The supplies are fed at the chip's bump sites, which we take as one VDD and one VSS site per 50 um in each direction, the VSS sites offset by half a pitch, each a 16 um square pad over the head's M9 straps: VDD sites at x = 25 + 50i, VSS sites at x = 50 + 50i, both at y = 25 + 50j um from the head's origin. Sign-off analyses the drop with points 2 um apart along each M9 strap of the rail under each pad as its sources, so the chip's bump map must match these sites and pad size, or the analysis must be run again.
 
 - M8 and M9 carry the head's power mesh only, and its signals route on M1 to M7. Chip signals do not cross the head on M8 or M9.
-- The limit of 2.5% drop per rail covers the head's own grid from the bump sites down. The head uses 1.61% of it on VSS and 1.04% on VDD (11.2 and 7.3 mV at 130.2 mW, run r18; release 1.1 the same at 130.3 mW, run r16), which leaves 0.9% of the supply for the levels above. Drops add across levels, so the chip's share above the bump sites is budgeted within that rest.
+- The limit of 2.5% drop per rail covers the head's own grid from the bump sites down. The head uses 1.61% of it on VSS and 1.03% on VDD (11.3 and 7.2 mV at 130.3 mW, run r27, whose bench workload ends with five short frames; run r18 read 11.2 and 7.3 mV at 130.2 mW, and release 1.1 the same at 130.3 mW, run r16), which leaves 0.9% of the supply for the levels above. Drops add across levels, so the chip's share above the bump sites is budgeted within that rest.
 - The macros are taken at 3.0 mW for each 256x128 and 1.2 mW for each 128x64, 53.4 mW in all. These are estimates.
 
 Hand-off views
@@ -139,18 +139,18 @@ south        ``apb_*``, ``scan_*``,           M5    through the pin space of the
 north        ``clk``                          M5    middle of the edge, die x 118.5 um
 ============ ================================ ===== ==================================================
 
-The bump sites follow the same rule as on the 3:2 die, VDD at x = 25 + 50i and VSS at x = 50 + 50i, both at y = 25 + 50j um from the head's origin, each a 16 um pad. The compact die holds 25 VDD sites (i and j from 0 to 4) and 20 VSS sites (i from 0 to 3, j from 0 to 4). The head uses 1.62% of the 2.5% drop limit on VSS and 1.25% on VDD (11.3 and 8.8 mV at 130.7 mW, run r24, the release build; run r22 read the same to 0.01%), which leaves 0.88% of the supply for the levels above, as on the 3:2 block.
+The bump sites follow the same rule as on the 3:2 die, VDD at x = 25 + 50i and VSS at x = 50 + 50i, both at y = 25 + 50j um from the head's origin, each a 16 um pad. The compact die holds 25 VDD sites (i and j from 0 to 4) and 20 VSS sites (i from 0 to 3, j from 0 to 4). The head uses 1.64% of the 2.5% drop limit on VSS and 1.25% on VDD (11.5 and 8.7 mV at 130.9 mW, run r29, the release 2.1 build; runs r22 and r24 read 1.61% and 1.62%), which leaves 0.86% of the supply for the levels above, against 0.9% on the 3:2 block.
 
 The top balances against the compact head's own insertion delay, which differs from the 3:2 block's.
 
 ================ ============ ============ ============
 corner           min          mean         max
 ================ ============ ============ ============
-SS               241.1 ps     262.1 ps     299.0 ps
-FF               168.0 ps     186.0 ps     220.6 ps
+SS               242.4 ps     263.1 ps     299.4 ps
+FF               168.5 ps     187.1 ps     222.1 ps
 ================ ============ ============ ============
 
-These are from the clock report of the compact database of the release build, run r24 (extracted parasitics, no OCV derates), committed as ``runs/r24_compact_clock_report.txt``. They are about 29 ps (SS) and 27 ps (FF) earlier at the latest sink than the 3:2 block's, so a top that balances the head must use the figures of the outline that it places. The ``apb_pclk`` tree is 55.2 to 57.6 ps at SS and 33.9 to 36.3 ps at FF. The compact tree stage does not repeat exactly (run r24): a rebuild may move these figures by about 1.5 ps, so a top should take them from the clock report of the database that it receives.
+These are from the clock report of the compact database of the release 2.1 build, run r29 (extracted parasitics, no OCV derates), committed as ``runs/r29_compact_clock_report.txt``. They are about 29 ps (SS) and 26 ps (FF) earlier at the latest sink than the 3:2 block's, so a top that balances the head must use the figures of the outline that it places. The ``apb_pclk`` tree is 55.5 to 57.9 ps at SS and 34.1 to 36.5 ps at FF. The compact build repeats exactly (runs r26, r28 and r29 give the same final DEF), and a top can check the database it receives against ``runs/r28_compact_final_def.sha256`` with ``make check-compact-def``. Release 2.0's compact database (run r24) differs from it in the mirroring of some cells, and its figures by up to 1.5 ps.
 
 Estimates
 ---------

@@ -314,4 +314,4 @@ Tree. The trunk drops from the pin through the clock space to the middle of the 
 
 Grid. The grid rules are the 3:2 block's. The die holds 25 VDD and 20 VSS bump sites at the 50 um pitch, against 24 of each on the 3:2 die. The logic's power moves to 24.5% less free core, and each VSS pad carries about 20% more current, so we expected about 1.9 to 2.0% of drop (CD-4). Sign-off read 1.61% on VSS and 1.25% on VDD (run r22). The estimate scaled the 3:2 block's worst point by the current a pad carries, and the worst point does not follow that current. Sign-off's point voltages (the VSS and VDD voltage tables of runs r19 and r22) show that on both outlines the worst drop is local: it sits at the pins of a search bank at the west die edge (11.2 mV on the 3:2 die, 10.7 mV on the compact one, the banks at the same distance from the west bump column) or, on the compact die, at a trunk clock buffer in the band (11.3 mV). Such a point reads the current within a few tens of microns and its distance to the nearest pads, and the 50 um pitch keeps that distance. The current a pad carries shows in the spread of the logic instead: the median VSS drop at the logic's M1 pins rose from 1.82 mV to 2.64 mV (45%), while the 99th percentile fell from 7.8 to 7.4 mV. The sources of each outline are a generated file included only by that outline's sign-off configurations.
 
-Result. The compact derivative is signed off (run r22, and again in run r24, a clean build of the release commit): in r24 setup +14.3 ps at SS, hold +3.1 ps at FF, insertion at most 299.0 ps at SS and 220.6 ps at FF, skew 57.9 and 52.7 ps, hold cells 2.61% of cell area and SLVT 16.80% of cells (``runs/r24_compact_clock_report.txt``; r22's report is ``runs/r22_compact_clock_report.txt``). The two builds differ from the tree stage on: three runs of that stage on the same placement gave three trees that differ from each other in the mirror orientation of one or two cells, which the stage's last step, the mirroring optimization, sets. The 3:2 tree repeated exactly in runs r19 and r23.
+Result. The compact derivative is signed off (run r22, again in run r24 for release 2.0, and in runs r28 and r29 for release 2.1). In r29 setup is +13.1 ps at SS, hold +3.3 ps at FF, insertion at most 299.4 ps at SS and 222.1 ps at FF, skew 57.0 and 53.6 ps, hold cells 2.61% of cell area and SLVT 16.80% of cells (``runs/r29_compact_clock_report.txt``; r24's report is ``runs/r24_compact_clock_report.txt`` and r22's ``runs/r22_compact_clock_report.txt``). Release 2.0's compact builds differed from the tree stage on, in the mirror orientation of one or two cells that the stage's last step, the mirroring optimization, sets. That step took its candidates in an order that followed the memory addresses of nets; it now runs on a fresh load of the database (run r25), and three clean compact builds of release 2.1 give byte-identical final DEFs (runs r26, r28 and r29).

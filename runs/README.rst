@@ -241,3 +241,39 @@ Each row is one run of the flow on the full design. Setup and hold are worst sla
      - not run
      - 8,890 (compact, after the tree stage)
      - ``r25_tree_stage_repeatability.rst``
+   * - r26
+     - compact derivative, clean ``make compact-gds`` of c4dc702 (release 2.1): placement equal to r24's, tree equal to r25's; final DEF equal to r28's and r29's
+     - +23.9 (flow, SS, final)
+     - 0
+     - not judged
+     - 0
+     - 0 routing violations, deck not run
+     - 8,936 (flow; the same DEF as r29's)
+     - ``r26_compact_rebuild.rst``
+   * - r27
+     - ``make signoff RECORD=1`` of c4dc702 (release 2.1) from an empty build folder, in one make: release 1.1 byte for byte, SIGNOFF PASS ``rpn_head`` (28); ECO 1 byte-identical to r23's, SIGNOFF PASS ``rpn_head_eco1`` (30) with the three planted faults of bit 2 caught; project checks pass
+     - +22.7 (sign-off, SS, ECO; base +23.2)
+     - 0
+     - +2.8 (sign-off, FF, ECO; base +3.8)
+     - 0
+     - 0 judged
+     - 8,864 (ECO)
+     - ``r27_release_signoff.rst``, ``r27_eco1_clock_report.txt``
+   * - r28
+     - ``make signoff-compact RECORD=1`` of c4dc702 (release 2.1) from an empty build folder: final DEF equal to r26's, SIGNOFF PASS ``rpn_head_compact`` (29), the three planted faults of bit 2 caught; the record cut short by a machine replacement during the project's checks
+     - +13.1 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 8,936
+     - ``r28_compact_release.rst``, ``r28_compact_final_def.sha256``
+   * - r29
+     - ``make signoff-compact RECORD=1`` of c4dc702 (release 2.1) again, on the replaced machine: final DEF equal to r26's and r28's, SIGNOFF PASS ``rpn_head_compact`` (28, and ``lock`` run alone), faults caught, project checks pass
+     - +13.1 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 8,936
+     - ``r29_compact_release.rst``, ``r29_compact_clock_report.txt``

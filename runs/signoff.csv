@@ -17,20 +17,20 @@ rpn_head,timed_endpoints,40774
 rpn_head,wire_length_um,505472
 rpn_head_compact,bench_map_cycles,63580
 rpn_head_compact,bench_pointwise_macs,16
-rpn_head_compact,cell_area_um2,8936.32
+rpn_head_compact,cell_area_um2,8936.01
 rpn_head_compact,core_area_um2,53766.5
 rpn_head_compact,die_area_um2,55788.5
 rpn_head_compact,excepted_endpoints,218
 rpn_head_compact,exceptions,7
-rpn_head_compact,hold_slack_ns,0.003137
+rpn_head_compact,hold_slack_ns,0.003319
 rpn_head_compact,map_cycles_over_plan,0
 rpn_head_compact,max_delays_ns,10.943
 rpn_head_compact,period_ns,0.943
-rpn_head_compact,power_mw,130.748
-rpn_head_compact,setup_slack_ns,0.014291
+rpn_head_compact,power_mw,130.905
+rpn_head_compact,setup_slack_ns,0.013104
 rpn_head_compact,synth_cells,59961
 rpn_head_compact,timed_endpoints,40774
-rpn_head_compact,wire_length_um,507393
+rpn_head_compact,wire_length_um,507519
 rpn_head_eco1,bench_map_cycles,63580
 rpn_head_eco1,bench_pointwise_macs,16
 rpn_head_eco1,cell_area_um2,8863.81
