@@ -77,7 +77,7 @@ The project needs the installed `signoff` command, whose SIGNOFF PASS is the onl
 
 | command | what it does | what it takes |
 |---|---|---|
-| `make ci` | the test command: the model check, `signoff run --only lock,design,bench` on the design and `--only lock,design,bench,coverage,mutants` on the ECO's patched copy, the 3:2 flow through placement, the floorplan check with its failing inputs (wrong settings, and a floorplan built from 3:2 settings at 55%), `signoff run --early` on the placed database and the power-source check with its failing input, then the compact flow through the grid, its floorplan check with two failing inputs (wrong settings, a weight pair at the east end of the band), `signoff run --early` on the grid database and its power-source check with a moved point and against the 3:2 sources | 15 to 30 minutes: 919 s for commit c4dc702 in a fresh clone with a compact build beside it, and 1,787 s for commit 574ef26 (the same code) alone on the slower replaced machine of run r29 |
+| `make ci` | the test command: the model check, `signoff run --only lock,design,bench` on the design and `--only lock,design,bench,coverage,mutants` on the ECO's patched copy, the 3:2 flow through placement, the floorplan check with its failing inputs (wrong settings, and a floorplan built from 3:2 settings at 55%), `signoff run --early` on the placed database and the power-source check with its failing input, then the compact flow through the grid, its floorplan check with two failing inputs (wrong settings, a weight pair at the east end of the band), `signoff run --early` on the grid database and its power-source check with a moved point and against the 3:2 sources | 15 to 31 minutes: 919 s for commit c4dc702 in a fresh clone with a compact build beside it, and 1,787 s and 1,860 s for commits 574ef26 and bc01feb (the same code) alone on the slower replaced machine of run r29 |
 | `make place` | synthesis, floorplan, grid, scan swap, global placement, stitching and placement with repair | synthesis 41 s, placement 292 s (run r27) |
 | `make gds` | the tree, global and detailed routing, fill, the ECO stage, the final database and the GDS | tree 256 s, global route 229 s, detailed route 1,323 s and up to 30 GB (run r27) |
 | `make views`, `make checks` | the views of the release 1.1 database, then the clock report, scan shift and four-state reset simulations | the checks about 3 minutes (run r16) |
