@@ -37,6 +37,8 @@ scan_in[7:0]        in     clk       scan chain inputs
 scan_out[7:0]       out    clk       scan chain outputs, low in functional mode
 =================== ====== ========= =====================================================
 
+The rules of this note hold for ``clk`` at 1.06 GHz and ``apb_pclk`` from 55 to 100 MHz. Other clocks are outside this specification.
+
 A header beat is the first beat of a packet. The NPU holds ``s_axis_tuser`` at the packet's kind and target on every beat, and the head reads it on the header beat only.
 
 Packets on s_axis
@@ -79,7 +81,7 @@ Outcomes
 
 - A good template packet for ``t`` replaces its template, its 64 requantization entries and its box (the box becomes the initial box), increments its acquisition count and marks the template valid. The header beat marks the template not valid, so a packet that fails leaves target ``t`` without a template. A failed packet changes neither the box nor the acquisition count.
 - A good search packet for a target with a valid template is one frame. A search packet for a target without a valid template is accepted in full and discarded, and the drop count increments.
-- A short packet (``s_axis_tlast`` before the last beat) or a long one (no ``s_axis_tlast`` on the last beat) is discarded. A long packet is accepted up to and including the beat with ``s_axis_tlast``. Each discarded packet increments the drop count once, whatever its faults. A failed search packet starts no frame, and a failed template packet leaves the target without a template.
+- A short packet (``s_axis_tlast`` before the last beat) or a long one (no ``s_axis_tlast`` on the last beat) is discarded. A long packet is accepted up to and including the beat with ``s_axis_tlast``. Each discarded packet increments the drop count once, whatever its faults, within two ``clk`` cycles after its beat with ``s_axis_tlast``. A failed search packet starts no frame, and a failed template packet leaves the target without a template.
 - Frames are processed in the order in which their search packets arrive. A template applies only to search packets that arrive after it.
 - A core reset discards the packet in transfer, and the first beat accepted after the reset is a header beat. The NPU may restart its stream with a new packet. If the NPU is not reset and goes on with the rest of the cut packet, that rest ends with ``s_axis_tlast`` before the length of its kind, so it is a short packet: it is discarded, increments the drop count once, validates no template and starts no frame. In every case the beat after ``s_axis_tlast`` begins a new packet.
 
@@ -127,7 +129,7 @@ Anchor decode, for anchor ``a`` at ``(ox, oy)``, with the frame's previous box `
 ``LOG2(x)`` for an unsigned ``x``: 0 when ``x`` is 0; otherwise, with ``b`` the position of the leading one and ``f = ((x << 4) >> b) & 15``, it is ``256*b + L[f]``.
 ``EXP2(t)`` for ``t`` in -2048 to 2047: with ``b = t >>> 8`` and ``f = t & 255``, it is ``E[f >> 4] << b`` for ``b >= 0`` and ``E[f >> 4] >> -b`` otherwise.
 
-Tables (each value rounded to the nearest integer, halves away from zero):
+Tables (the quotients in these tables are real, and each value is rounded to the nearest integer, halves away from zero):
 
 - ``SIG[n] = min(255, 256 / (1 + exp(-n/4)))`` for ``n`` = 0 to 31
 - ``E[i] = 256 * 2^(i/16)`` for ``i`` = 0 to 15
@@ -138,7 +140,7 @@ Anchor number ``n = 5p + a`` orders the 1,445 anchors of a frame, position first
 
 Sorting. The sorter keeps the eight anchors with the largest ``final``. A later anchor enters ahead of a kept one only if its ``final`` is strictly larger, so among equal scores the lower anchor number ranks first, and an anchor equal to the eighth kept one does not enter. At the end of the frame the eight are sent best first, and the best one's box ``(cx, cy, w, h)`` becomes the target's box, unless a good template packet for the target has completed since the frame's pointwise phase started (its acquisition count has changed).
 
-The previous box and the acquisition count of a frame are those of its target at the start of its pointwise phase. That start waits until the sorter has handed the previous frame to the output buffer, one cycle after that frame's box write-back, so a frame that follows a frame of its own target without a gap takes the box that this frame wrote back, and the last anchors of a frame are decoded with its own box. The configuration of a frame (``STRIDE``, ``PW_SHIFT``, ``PEN_K``, ``WIN_INF``, the anchor shapes, the weights and biases) is the active set at the start of its pointwise phase.
+The previous box and the acquisition count of a frame are those of its target at the start of its pointwise phase. That start waits until the sorter has handed the previous frame to the output buffer, one cycle after that frame's box write-back, so a frame that follows a frame of its own target without a gap takes the box that this frame wrote back, and the last anchors of a frame are decoded with its own box. The output buffer holds one frame besides the beat on ``m_axis``, so the sorter hands it the next frame once the last beat of the frame before is on ``m_axis``, before that beat is taken. The configuration of a frame (``STRIDE``, ``PW_SHIFT``, ``PEN_K``, ``WIN_INF``, the anchor shapes, the weights and biases) is the active set at the start of its pointwise phase.
 
 Proposal beat
 ~~~~~~~~~~~~~
@@ -167,7 +169,7 @@ A correlation starts when its search region is loaded, its requantization entrie
 Registers
 ---------
 
-The core registers (``CTRL`` to ``ANCHOR 4``) and weight writes are in the core domain. An access to them is carried to ``clk`` by a four-phase request and acknowledge handshake and completes with ``apb_pready`` a few ``apb_pclk`` cycles after its access phase begins, except for a weight write that waits for the weight memory (see Weights). An access whose access phase falls while the APB side sees the core in reset (``STATUS`` bit 0 reads 1) completes with ``apb_pslverr`` = 1. ``STATUS`` bit 0 follows the core reset through a synchronizer, so it rises and falls up to three ``apb_pclk`` cycles after the core domain enters and leaves reset. An access that opens while ``STATUS`` bit 0 is 1 waits up to four ``apb_pclk`` cycles for it to fall, and completes normally if it does. ``ID``, ``STATUS``, reads of the weight window and every unused address are answered by the APB side with no wait state. Reads of unused addresses return 0 and writes to them are ignored, and neither fails. Writes to ``ID``, ``STATUS`` and ``CORE`` are ignored. ``apb_prdata`` is 0 with ``apb_pslverr`` = 1. ``CTRL`` reads ``HOLD`` in bit 1 and 0 in bit 0, and a write with ``COMMIT`` = 0 leaves a pending commit pending. While ``apb_pclk`` is in reset, ``apb_pready`` is low.
+The core registers (``CTRL`` to ``ANCHOR 4``) and weight writes are in the core domain. An access to them is carried to ``clk`` by a four-phase request and acknowledge handshake and completes with ``apb_pready`` a few ``apb_pclk`` cycles after its access phase begins, except for a weight write that waits for the weight memory (see Weights). An access to a core register, or a weight write, whose access phase falls while the APB side sees the core in reset (``STATUS`` bit 0 reads 1) completes with ``apb_pslverr`` = 1. ``STATUS`` bit 0 follows the core reset through a synchronizer, so it rises and falls up to three ``apb_pclk`` cycles after the core domain enters and leaves reset. An access that opens while ``STATUS`` bit 0 is 1 waits up to four ``apb_pclk`` cycles for it to fall, and completes normally if it does. ``ID``, ``STATUS``, reads of the weight window and every unused address are answered by the APB side with no wait state. Reads of unused addresses return 0 and writes to them are ignored, and neither fails. Writes to ``ID``, ``STATUS`` and ``CORE`` are ignored. ``apb_prdata`` is 0 with ``apb_pslverr`` = 1. ``CTRL`` reads ``HOLD`` in bit 1 and 0 in bit 0, and a write with ``COMMIT`` = 0 leaves a pending commit pending. While ``apb_pclk`` is in reset, ``apb_pready`` is low.
 
 Intermediate values of every formula above are exact: the hardware carries enough bits that nothing wraps.
 
@@ -188,11 +190,11 @@ address    name      type fields                                                
 0x800+     WEIGHT    WO   word ``w`` lane ``q`` at ``0x800 + 16w + 4q``              none
 ========== ========= ==== ========================================================= ================
 
-The anchors reset to (1792, 576), (1408, 704), (1024, 1024), (704, 1408) and (576, 1792) for ``a`` = 0 to 4.
+Bits that the table does not name read 0, and writes to them are ignored. The anchors reset to (1792, 576), (1408, 704), (1024, 1024), (704, 1408) and (576, 1792) for ``a`` = 0 to 4.
 
-Configuration. Writes to ``STRIDE``, ``PW_SHIFT``, ``PEN_K``, ``WIN_INF`` and the anchors change the staged set, which reads back at once. A write of ``CTRL`` with ``COMMIT`` = 1 marks a commit pending, and the staged set becomes the active set at the start of the next pointwise phase, which clears the pending bit. ``HOLD`` = 1 holds the start of every pointwise phase; a write with ``HOLD`` = 0 releases it. Software opens an update with ``HOLD`` = 1 and closes it with one write of ``COMMIT`` = 1, ``HOLD`` = 0.
+Configuration. Writes to ``STRIDE``, ``PW_SHIFT``, ``PEN_K``, ``WIN_INF`` and the anchors change the staged set, which reads back at once. A write of ``CTRL`` with ``COMMIT`` = 1 marks a commit pending, and the staged set, as it stands at the start of the next pointwise phase, becomes the active set. That start clears the pending bit. ``HOLD`` = 1 holds the start of every pointwise phase; a write with ``HOLD`` = 0 releases it. Software opens an update with ``HOLD`` = 1 and closes it with one write of ``COMMIT`` = 1, ``HOLD`` = 0.
 
-Weights. The weight memory is 128 words of 128 bits: words 0 to 119 hold ``W``, word ``4o + g`` with lane ``i`` (bits ``8i+7:8i``) holding ``W[o][16g + i]``; words 120 to 127 hold the biases, word ``120 + j`` with the 32-bit field ``n`` holding ``B[4j + n]`` in bits 19:0 (bits 31:20 are ignored; ``B[30]`` and ``B[31]`` are unused). A write of lane ``q`` stores 32 bits in a staging word; a write of lane 3 writes the staging word to word ``w`` of the memory. Software writes lanes 0 to 3 of a word in order. A lane 3 write writes the memory only if lanes 0, 1 and 2 have each been written since the last lane 3 write and the last core reset; otherwise it completes with ``apb_pslverr`` = 1 and writes nothing. Either way the next word starts with no lane written. The memory write waits while a pointwise phase or the bias load reads the memory, so a weight write issued during a pointwise phase completes after it. Weights are not cleared by either reset, and their contents at power-up are undefined, so software loads them before the first frame. The staging word is cleared by the core reset. Reads of the weight window return 0. A weight write also marks the biases for reload before the next pointwise phase.
+Weights. The weight memory is 128 words of 128 bits: words 0 to 119 hold ``W``, word ``4o + g`` with lane ``i`` (bits ``8i+7:8i``) holding ``W[o][16g + i]``; words 120 to 127 hold the biases, word ``120 + j`` with the 32-bit field ``n`` holding ``B[4j + n]`` in bits 19:0 (bits 31:20 are ignored; ``B[30]`` and ``B[31]`` are unused). A write of lane ``q`` stores 32 bits in a staging word; a write of lane 3 writes the staging word to word ``w`` of the memory. Software writes lanes 0 to 3 of a word in order. A lane 3 write writes the memory only if lanes 0, 1 and 2 have each been written since the last lane 3 write and the last core reset; otherwise it completes with ``apb_pslverr`` = 1 and writes nothing. Either way the next word starts with no lane written. The memory write waits while a pointwise phase or the bias load reads the memory, so a weight write issued during a pointwise phase completes after it. Writes of lanes 0 to 2, and a refused lane 3 write, never wait for the memory. Weights are not cleared by either reset, and their contents at power-up are undefined, so software loads them before the first frame. The staging word is cleared by the core reset. Reads of the weight window return 0. A weight write also marks the biases for reload before the next pointwise phase.
 
 ``CORE`` bit 2 reads 1 when, in the ``clk`` cycle after the one in which the core captures the read request, a pointwise phase or the bias load reads the weight memory, and 0 otherwise. It is 1 exactly in the cycles in which a lane 3 write would wait for the memory. A pointwise phase holds the memory from the cycle after its start is decided to its last cycle (at P = 12 one cycle after its last read), and the bias load for 11 cycles from the cycle after it is decided. A read taken in the cycle in which a pointwise start is decided reads 0, and a lane 3 write that reaches the memory in that cycle goes ahead of the start. Release 1.1 reads 0 in this bit.
 
@@ -204,7 +206,7 @@ Weight update. From release 1.2 on, software can keep the APB bus free of the lo
 4. Read ``CORE``. If bit 1 reads 0 or the read fails, ``HOLD`` was lost during the update (a core reset, or another master's write of ``CTRL``): start again from step 1. A frame whose pointwise phase started after ``HOLD`` was lost may have used a mix of old and new weight words, and its proposals are discarded by the track manager.
 5. Write ``CTRL`` with ``COMMIT`` = 1 and ``HOLD`` = 0.
 
-After step 2 no pointwise phase can start until ``HOLD`` is cleared, and the only memory reader left is a bias load, which every granted weight write arms and which starts in a cycle in which no lane 3 write waits. A bias load reads the memory for 11 ``clk`` cycles, so the memory write of a lane 3 write waits at most 11 ``clk`` cycles. At the periods of this specification (0.943 ns and 10 ns) a core access that does not wait has ``apb_pready`` high in the fourth ``apb_pclk`` cycle of its access phase, and in the fifth when the previous core access completed in the cycle before its setup phase, since the core's acknowledge of that access falls within five ``clk`` cycles and its synchronizer then holds the new request back one cycle. Eleven ``clk`` cycles of wait (10.4 ns) add at most one cycle more. A weight write issued after step 2, while ``HOLD`` holds, therefore has ``apb_pready`` high at most in the sixth ``apb_pclk`` cycle of its access phase. The bound is stated for these periods only: with a slower ``clk`` the handshake takes more ``apb_pclk`` cycles. The bound does not hold across a core reset, which clears ``HOLD`` and the staging word; step 4 finds such a reset.
+After step 2 no pointwise phase can start until ``HOLD`` is cleared, and the only memory reader left is a bias load, which every granted weight write arms and which starts in a cycle in which no lane 3 write waits. A bias load reads the memory for 11 ``clk`` cycles, so the memory write of a lane 3 write waits at most 11 ``clk`` cycles. At the clocks of this specification a core access that does not wait has ``apb_pready`` high in the fourth ``apb_pclk`` cycle of its access phase, and in the fifth when the previous core access completed in the cycle before its setup phase, since the core's acknowledge of that access falls within five ``clk`` cycles and its synchronizer then holds the new request back one cycle. Eleven ``clk`` cycles of wait (10.4 ns) add at most one cycle more. A weight write issued after step 2, while ``HOLD`` holds, therefore has ``apb_pready`` high at most in the sixth ``apb_pclk`` cycle of its access phase. The bound does not hold across a core reset, which clears ``HOLD`` and the staging word; step 4 finds such a reset.
 
 Resets
 ------
@@ -222,7 +224,7 @@ reset            minimum length     what it clears
 ``apb_presetn``  4 ``apb_pclk``     the APB side of the handshake and the access in progress
 ================ ================== ================================================================
 
-The core reset's length covers its synchronizer, the clock gates' latches, and the time for the APB side to see the core reset and withdraw a request (up to three ``apb_pclk`` cycles through a synchronizer, then three ``clk`` cycles back, about 38 ``clk`` cycles in all), so no request from before the reset is seen after it.
+The core reset's length covers its synchronizer, the clock gates' latches, and the time for the APB side to see the core reset and withdraw a request (up to three ``apb_pclk`` cycles through a synchronizer, then three ``clk`` cycles back, about 38 ``clk`` cycles in all at 100 MHz), so no request from before the reset is seen after it.
 
 Access in flight. The core captures the address and data of a request in the cycle in which it first sees it, at most three ``clk`` cycles after it rose, and the APB side holds them for at least one ``apb_pclk`` period. A core access that has reached its access phase before an APB reset is therefore done whole, and one that has not is not done at all. An access that meets a core reset either completed before it, or completes with ``apb_pslverr`` = 1. A core register access that fails so has no effect. A lane 3 weight write that fails so may already have written its word, which then holds the old or the new value, so software writes the word again. A weight write that waits for the memory when an APB reset withdraws its request is still written but not acknowledged, and the first core access after the APB reset waits for it, up to 554,880 / P + 1 ``clk`` cycles.
 
@@ -253,7 +255,7 @@ start is decided
 weight write after ``CORE`` read bit 1 = 1 and   completes within the bound of Weight update, a bias load that
 bit 2 = 0                                        starts between two writes included
 ``COMMIT`` during a pointwise phase              takes effect at the next pointwise start
-``COMMIT`` in the cycle of a pointwise start     the start takes the set of an earlier commit, if one was pending, and
+``COMMIT`` in the cycle of a pointwise start     the start takes the staged set if an earlier commit was pending, and
                                                  this commit stays pending for the next start
 weight write after a correlation's last read     completes, and the biases are reloaded before the pointwise start,
 while the pointwise start waits                  which waits for them

@@ -146,7 +146,7 @@ total                                                                     38
 
 The length specified in Interface of rpn_head (Resets) is 64 cycles, which leaves 26 cycles of margin. It still holds with ``apb_pclk`` down to about 55 MHz, or with one more ``apb_pclk`` cycle in the APB state machine (49 cycles).
 
-The APB reset needs the two edges of ``u_apb_reset``, one edge at which the synchronized reset clears the request, the held bus and the acknowledge synchronizer, and one more cycle in which the core sees the request fall and drops its acknowledge (at most four ``clk`` cycles, 3.8 ns). The acknowledge synchronizer then reads low once it is released, so the first access after the reset is not completed by the old acknowledge. This gives the four ``apb_pclk`` cycles of the interface.
+The APB reset needs the two edges of ``u_apb_reset``, one edge at which the synchronized reset clears ``req``, ``waiting``, ``patience``, the registered response (``ready_q``, ``error_q`` and ``rdata_q``) and the acknowledge synchronizer ``u_ack_sync``, and one more cycle in which the core sees the request fall and drops its acknowledge (at most four ``clk`` cycles, 3.8 ns). The acknowledge synchronizer then reads low once it is released, so the first access after the reset is not completed by the old acknowledge. This gives the four ``apb_pclk`` cycles of the interface.
 
 Scan
 ----
@@ -215,10 +215,10 @@ The targets are 350 ps of insertion from the ``clk`` port to every flop and SRAM
 - The clock enters at the middle of the north edge, and a trunk drops through the north gap to the middle of the band.
 - There the spine splits east and west along the band. Trunk and spine route on M6 and M7 at double width and spacing.
 - The unit clock gates (``u_corr.u_cg``, ``u_pointwise.u_cg``, ``u_decode.u_cg``, ``u_sorter.u_cg`` and ``u_ingress.u_cg`` where it exists) sit on the spine at the head of their unit's branch, a copy of the gate for every 800 registers. Each gate hangs on the spine net whose arrival brings its registers nearest the mean of the free registers. The root net takes at most two gates, and any net takes a gate only while its slew stays within bounds, because five gates spread over the die on the root net broke the slew limit at their clock pins (run r14). The ``m_axis`` output register is on the ungated clock.
-- Leaves that arrive 45 ps or more ahead of the latest leaf get a delay buffer at their driver, and slow leaves a stronger driver.
+- Leaves that arrive 45 ps or more ahead of the latest leaf get an LVT delay buffer (``BUFx4``) at their driver, and slow leaves a stronger driver.
 - Each leaf driver sits at its registers. The tree builder places a leaf buffer at a point of its H-tree, which under a gate whose registers lie in far groups (the ingress write data, at both ends of the band) left leaf buffers up to 64 um from their registers and broke the clock slew limit at TT (run r15). A leaf driver more than 10 um from the median of its registers moves there, a register more than 30 um from its driver moves to the nearest leaf of the same tree, and the long wire goes to the parent, which drives only buffer inputs.
 - The farthest sink is about 84 um down and 150 um along the band from the port.
-- Buffers are LVT of the BUFx12 class. Clock wires are estimated with M5 and M6 resistance, because the platform's default of 51 ohm/um is for the lower layers.
+- The tree buffers are SLVT (``BUFx12f``, and ``BUFx24`` on heavily loaded nodes), and so are the unit clock gates (``ICGx4``). Clock wires are estimated with M5 and M6 resistance, because the platform's default of 51 ohm/um is for the lower layers.
 - The registers on port paths are balanced to the mean arrival, not left early or late at the ends of the spine, because sign-off counts port budgets from the mean arrival and holds port registers close to it.
 
 The fakeram models carry no internal clock latency, since their clock-to-output is counted from the pin. The SRAM clock pins are therefore balanced as 0 ps sinks with the flops, hung on the leaf of the register tree that serves their channel rather than on a separate macro tree. Every figure that rests on this is an estimate. The clock report gives insertion and skew by sink class (flops and each SRAM group) at SS and FF.
@@ -258,7 +258,7 @@ left for logic and wire                               about 770
 
 An SRAM input needs 50 ps of hold at every corner. At FF an LVT flop gives about 30 ps and a hold cell ``HB2xp67`` about 20 ps. We budget one on each of the 2,492 SRAM inputs (17 x 138 and 2 x 73), which is 182 um2 at 0.073 um2 each. The cap is 10% of the cell area, about 650 um2 at the first estimate, so this budget takes 28% of it. Because the 8 ps hold uncertainty comes on top of the 50 ps, many inputs will need a larger delay cell or a second one. The cap allows about 3.5 cells of this size an input if nothing else needed hold cells, and the scan shift paths between neighbouring flops on one leaf take part of it. The clock report after the tree and after routing gives the hold-cell share at both corners.
 
-Flops and the clock tree are LVT, logic RVT and LVT, and SLVT is used only on paths that need it, within 35% of cells.
+Flops are LVT, and the clock tree and its unit gates are SLVT, apart from the LVT delay buffers of early leaves. Logic is RVT and LVT, with SLVT only on paths that need it, and SLVT stays within 35% of cells.
 
 ECO 1: weight memory busy bit
 -----------------------------
