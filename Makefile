@@ -136,8 +136,9 @@ image: $(B)/$(IMAGE_STAGE).odb
 # BACK END AND PROJECT CHECKS
 include flow/backend.mk
 include flow/checks.mk
-include flow/eco1.mk
+include flow/eco.mk
 include flow/compact.mk
+include flow/eco2.mk
 
 # POWER SOURCES
 # The [power] sources of each outline stand in a generated file, included
@@ -168,7 +169,7 @@ check-bump-sources-fail: $(B)/bump_sources.txt
 # report on the final SPEF at both corners, the scan shift and four-state
 # reset simulations, and the floorplan check. RECORD=1 writes the run's
 # figures into runs/signoff.csv, which a closing run does.
-signoff: signoff-base signoff-eco1
+signoff: signoff-base signoff-eco1 signoff-eco2
 
 # Release 1.1 must rebuild byte for byte: its final DEF against run r16's.
 check-release-def: $(B)/final/$(TOP).def

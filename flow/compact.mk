@@ -11,7 +11,7 @@ COMPACT_POWER := signoff/rpn_head_compact_power.toml
 compact_make = $(MAKE) --no-print-directory BUILD_DIR=$(C) OUTLINE=$(COMPACT_OUTLINE) \
   POWER_SOURCES=$(COMPACT_POWER) RTL_FILES="$(addprefix $(C)/src/,$(SOURCE_FILES))" $(1)
 
-.PHONY: compact-views signoff-compact checks-compact check-compact-def check-floorplan-band-fail
+.PHONY: compact-views signoff-compact signoff-compact-base checks-compact check-compact-def check-floorplan-band-fail
 
 compact-views: $(C)/src/design.json
 	$(call compact_make,views)
@@ -21,8 +21,11 @@ compact-%: $(C)/src/design.json
 
 # SIGN-OFF OF THE COMPACT DERIVATIVE
 # The compact configuration, then the project's checks on the compact
-# database, with the patched sources for the reset X check.
-signoff-compact: compact-views
+# database, with the patched sources for the reset X check. The hand-off is
+# the compact database with ECO 2 (flow/eco2.mk).
+signoff-compact: signoff-compact-base signoff-compact-eco2
+
+signoff-compact-base: compact-views
 	$(call compact_make,check-bump-sources)
 	signoff run signoff/rpn_head_compact.toml -D compact=$(C) --out build/signoff/rpn_head_compact $(if $(RECORD),--record)
 	$(MAKE) checks-compact

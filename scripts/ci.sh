@@ -31,11 +31,11 @@ step model-bad-input expect_failure python3 model/check_model.py --perturb L:8
 # FUNCTION
 step signoff-function signoff run signoff/rpn_head.toml --only lock,design,bench --out build/ci/function
 
-# FUNCTION OF THE ECO
-# Coverage and mutants run on the patched copy, since rtl/ and tb/ are locked.
-eco_build=${ECO_BUILD_DIR:-build/rpn_head_eco1}
-step eco-sources make eco-src ECO_BUILD_DIR="$eco_build"
-step signoff-eco-function signoff run signoff/rpn_head_eco1.toml -D eco="$eco_build" \
+# FUNCTION OF THE HAND-OFFS
+# Coverage and mutants run on the copy with the ECO 1 and ECO 2 patches,
+# since rtl/ and tb/ are locked.
+step eco-sources make eco2-src
+step signoff-eco-function signoff run signoff/rpn_head_eco2.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/eco_function
 
 # FLOW THROUGH PLACEMENT

@@ -10,7 +10,7 @@ Markers that name only untouched nets are counted and not judged here: the
 checker reads the release wiring from the database and reports a few
 same-net and clock-rule markers on it that the release sign-off does not.
 
-Usage: openroad -python -exit flow/eco1_check.py DB TOUCHED_NETS REPORT
+Usage: openroad -python -exit flow/eco_check.py DB TOUCHED_NETS REPORT
 """
 import os
 import re
@@ -35,9 +35,9 @@ MARKER = re.compile(r"violation type: (.*)\n\tsrcs: (.*)\n\tbbox = (.*) on Layer
 
 def tcl(command):
     """Runs a Tcl command, which reports an error only through its result."""
-    result = design.evalTclString(f"set ::eco1_failed [catch {{{command}}} ::eco1_result]; set ::eco1_result")
-    if design.evalTclString("set ::eco1_failed") != "0":
-        sys.exit(f"eco1_check: {command}: {result}")
+    result = design.evalTclString(f"set ::eco_failed [catch {{{command}}} ::eco_result]; set ::eco_result")
+    if design.evalTclString("set ::eco_failed") != "0":
+        sys.exit(f"eco_check: {command}: {result}")
     return result
 
 
@@ -49,7 +49,7 @@ def net_box(net):
         xs += [box.xMin(), box.xMax()]
         ys += [box.yMin(), box.yMax()]
     if net.getWire() is None:
-        sys.exit(f"eco1_check: touched net {net.getName()} has no wiring")
+        sys.exit(f"eco_check: touched net {net.getName()} has no wiring")
     for shape in wire_shapes(net.getWire()):
         box = shape.getBox()
         xs += [box.xMin(), box.xMax()]
@@ -67,14 +67,14 @@ others = set()
 for index, name in enumerate(touched):
     net = block.findNet(name)
     if net is None:
-        sys.exit(f"eco1_check: touched net {name} is not in the database")
+        sys.exit(f"eco_check: touched net {name} is not in the database")
     x0, y0, x1, y1 = net_box(net)
     rpt = f"{report_path}.{index}.rpt"
-    tcl(f"drt::check_drc -box {{{x0} {y0} {x1} {y1}}} -output_file {rpt} -marker_name eco1_check_{index}")
+    tcl(f"drt::check_drc -box {{{x0} {y0} {x1} {y1}}} -output_file {rpt} -marker_name eco_check_{index}")
     text = open(rpt).read()
     markers = MARKER.findall(text)
     if len(markers) != text.count("violation type:"):
-        sys.exit(f"eco1_check: unparsed lines in {rpt}")
+        sys.exit(f"eco_check: unparsed lines in {rpt}")
     for kind, sources, box, layer in markers:
         nets = [source.split(":", 1)[1] for source in sources.split()]
         if set(nets) & set(touched):

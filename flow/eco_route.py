@@ -26,6 +26,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_wiring import wire_shapes  # noqa: E402
 
 build_dir = os.environ["BUILD_DIR"]
+eco = os.environ["ECO_NAME"]
 threads = int(os.environ.get("THREADS", "4"))
 top_layer = os.environ.get("ECO_TOP_LAYER", "M6")
 # Nets with wiring this close to a touched net's guides are routed as they
@@ -37,16 +38,16 @@ end_iteration = int(os.environ.get("ECO_END_ITERATION", "10"))
 
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{build_dir}/11_eco1_patch.odb")
+design.readDb(f"{build_dir}/11_{eco}_patch.odb")
 block = design.getBlock()
-touched = set(open(f"{build_dir}/reports/eco1_touched_nets.txt").read().split())
+touched = set(open(f"{build_dir}/reports/{eco}_touched_nets.txt").read().split())
 
 
 def tcl(command):
     """Runs a Tcl command, which reports an error only through its result."""
-    result = design.evalTclString(f"set ::eco1_failed [catch {{{command}}} ::eco1_result]; set ::eco1_result")
-    if design.evalTclString("set ::eco1_failed") != "0":
-        sys.exit(f"eco1_route: {command}: {result}")
+    result = design.evalTclString(f"set ::eco_failed [catch {{{command}}} ::eco_result]; set ::eco_result")
+    if design.evalTclString("set ::eco_failed") != "0":
+        sys.exit(f"eco_route: {command}: {result}")
     return result
 
 
@@ -102,7 +103,7 @@ def hold_all_but(routed):
             # kept detached from its net until routing is done.
             wire.detach()
         held.append((net, swire, wire, bbox))
-    print(f"eco1_route: {len(held)} nets held, {shapes} shapes copied, {len(routed)} nets to route")
+    print(f"eco_route: {len(held)} nets held, {shapes} shapes copied, {len(routed)} nets to route")
     return held
 
 
@@ -112,7 +113,7 @@ def release(held):
         if swire is not None:
             odb.dbSWire_destroy(swire)
         if net.getSWires() or net.getWire() is not None:
-            sys.exit(f"eco1_route: the router wired the held net {net.getName()}")
+            sys.exit(f"eco_route: the router wired the held net {net.getName()}")
         net.clearSpecial()
         if wire is not None:
             wire.attach(net)
@@ -137,7 +138,7 @@ def give_back(near):
     """Replaces the router's version of each near net's wiring with the net's own."""
     for net, swire, wire, _ in near:
         if net.getSWires():
-            sys.exit(f"eco1_route: the router gave special wiring to {net.getName()}")
+            sys.exit(f"eco_route: the router gave special wiring to {net.getName()}")
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         if wire is not None:
@@ -151,7 +152,7 @@ def split_neighbours(held):
     for name in sorted(touched):
         guides = block.findNet(name).getGuides()
         if not guides:
-            sys.exit(f"eco1_route: global routing gave no guide to {name}")
+            sys.exit(f"eco_route: global routing gave no guide to {name}")
         for guide in guides:
             box = guide.getBox()
             windows.append((box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
@@ -190,7 +191,7 @@ def clear_pin_access():
 
 missing = sorted(name for name in touched if block.findNet(name) is None)
 if missing:
-    sys.exit(f"eco1_route: touched nets not in the database: {missing}")
+    sys.exit(f"eco_route: touched nets not in the database: {missing}")
 
 tcl(f"set_thread_count {threads}")
 tcl(f"set_routing_layers -signal M2-{top_layer}")
@@ -206,20 +207,20 @@ clear_pin_access()
 tcl("global_route -verbose")
 neighbours, held = split_neighbours(held)
 route_as_they_are(neighbours)
-print(f"eco1_route: {len(neighbours)} nets near the touched nets' guides routed as they are, {len(held)} held")
+print(f"eco_route: {len(neighbours)} nets near the touched nets' guides routed as they are, {len(held)} held")
 # The first three passes leave every routed net alone; the later ones repair
 # markers, and can rip up only nets with guides, which are the touched nets.
 # Markers between release wires that the router reads back from the database
 # (clock nets' spacing rule against the supply rails) cannot be repaired and
-# would keep it searching, hence the pass limit. flow/eco1_check.py judges
+# would keep it searching, hence the pass limit. flow/eco_check.py judges
 # the touched nets afterwards.
-tcl(f"detailed_route -output_drc {build_dir}/reports/eco1_route_drc.rpt -verbose 1 -droute_end_iter {end_iteration}")
+tcl(f"detailed_route -output_drc {build_dir}/reports/{eco}_route_drc.rpt -verbose 1 -droute_end_iter {end_iteration}")
 give_back(neighbours)
 release(held)
 
 unrouted = sorted(name for name in touched if block.findNet(name).getWire() is None)
 if unrouted:
-    sys.exit(f"eco1_route: unrouted nets {unrouted}")
+    sys.exit(f"eco_route: unrouted nets {unrouted}")
 
-tcl(f"check_antennas -report_file {build_dir}/reports/eco1_antennas.rpt")
+tcl(f"check_antennas -report_file {build_dir}/reports/{eco}_antennas.rpt")
 design.writeDb(f"{build_dir}/11_fill.odb")
