@@ -16,13 +16,14 @@ ECO_START ?= $(B)/final/$(TOP).odb
 ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch
 ECO_PATCHES ?= $(ECO1_PATCHES)
 ECO_CONFIG ?= signoff/rpn_head_eco1.toml
+ECO_DEF_SHA ?= runs/r30_eco1_final_def.sha256
 E := $(ECO_BUILD_DIR)
 ECO_SRC := $(E)/src
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(SOURCE_FILES))
 ECO_ENV := BUILD_DIR=$(E) ECO_NAME=$(ECO_NAME)
 
-.PHONY: eco-src eco-synth eco-db eco-views eco-signoff eco-checks eco-compare-fail \
-        eco1 eco1-synth eco1-views signoff-eco1 checks-eco1 eco1-compare-fail
+.PHONY: eco-src eco-synth eco-db eco-views eco-check-def eco-signoff eco-checks eco-compare-fail \
+        eco1 eco1-synth eco1-views check-eco1-def signoff-eco1 checks-eco1 eco1-compare-fail
 
 define run_eco_stage
 	@mkdir -p $(E)/logs
@@ -100,10 +101,15 @@ $(E)/views/$(TOP).lef $(E)/views/$(TOP)_SS.lib $(E)/views/$(TOP)_FF.lib $(E)/vie
 eco-db: $(E)/final/$(TOP).gds $(E)/1_synth.v
 eco-views: $(E)/views/$(TOP).lef $(E)/final/$(TOP).gds
 
+# The ECO database must rebuild byte for byte: its final DEF against the
+# sha256 recorded for it.
+eco-check-def: $(E)/final/$(TOP).def
+	echo "$$(cut -d' ' -f1 $(ECO_DEF_SHA))  $<" | sha256sum -c
+
 # SIGN-OFF OF AN ECO
 # The ECO's configuration, then the project's checks on the ECO database,
 # with the patched RTL for the reset X check and the start's chain record.
-eco-signoff: eco-db eco-views
+eco-signoff: eco-db eco-views eco-check-def
 	signoff run $(ECO_CONFIG) -D eco=$(E) --out build/signoff/$(basename $(notdir $(ECO_CONFIG))) $(if $(RECORD),--record)
 	$(MAKE) eco-checks
 
@@ -129,6 +135,7 @@ eco-compare-fail: $(E)/11_fill.odb
 eco1: eco-db
 eco1-synth: eco-synth
 eco1-views: eco-views
+check-eco1-def: eco-check-def
 checks-eco1: eco-checks
 eco1-compare-fail: eco-compare-fail
 

@@ -39,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 3
 
 # FAULTS OF THE ECO
 # The bench's reset status checks must fail on the synchronizer back on the
