@@ -29,6 +29,8 @@ Software sees the following after a core reset alone.
 - The weights survive, and the biases are reloaded from them before the next frame.
 - While the core is in reset, ``STATUS`` shows it and an access to a core register completes with ``apb_pslverr`` = 1. ``STATUS`` follows the core reset through a synchronizer, up to three ``apb_pclk`` cycles late, so software polls it after a core reset before it writes the configuration again.
 
+At power-up software polls ``STATUS`` in the same way before its first configuration write. From release 2.2 on, an APB reset leaves that synchronizer as it is, so ``STATUS`` shows the core's state from the first access after the APB reset. Earlier releases show a running core for two ``apb_pclk`` edges after every APB reset, and there the poll can end while the core is still in reset.
+
 Clocks, resets and test
 -----------------------
 
@@ -57,7 +59,7 @@ SS               256.0 ps     291.5 ps     328.3 ps
 FF               175.8 ps     217.3 ps     247.9 ps
 ================ ============ ============ ============
 
-These are from the clock report of the release 1.2 database, run r18 (extracted parasitics, no OCV derates), committed as ``runs/r18_eco1_clock_report.txt``; ECO 1 kept the tree, and every figure equals release 1.1's (run r16). The SRAM pins lie inside the same range and are estimates. The ``apb_pclk`` tree is 61.2 to 63.6 ps at SS and 37.6 to 39.9 ps at FF.
+These are from the clock report of the 3:2 ECO 2 database, run r31 (extracted parasitics, no OCV derates), committed as ``runs/r31_eco2_clock_report.txt``. Neither ECO changed the tree, and every figure equals release 1.1's (run r16). The SRAM pins lie inside the same range and are estimates. The ``apb_pclk`` tree is 61.2 to 63.7 ps at SS and 37.6 to 39.9 ps at FF.
 
 The head is timed with the port budgets below, counted from the mean clock arrival at its registers.
 
@@ -100,13 +102,13 @@ Power
 The supplies are fed at the chip's bump sites, which we take as one VDD and one VSS site per 50 um in each direction, the VSS sites offset by half a pitch, each a 16 um square pad over the head's M9 straps: VDD sites at x = 25 + 50i, VSS sites at x = 50 + 50i, both at y = 25 + 50j um from the head's origin. Sign-off analyses the drop with points 2 um apart along each M9 strap of the rail under each pad as its sources, so the chip's bump map must match these sites and pad size, or the analysis must be run again.
 
 - M8 and M9 carry the head's power mesh only, and its signals route on M1 to M7. Chip signals do not cross the head on M8 or M9.
-- The limit of 2.5% drop per rail covers the head's own grid from the bump sites down. The head uses 1.61% of it on VSS and 1.03% on VDD (11.3 and 7.2 mV at 130.3 mW, run r27, whose bench workload ends with five short frames; run r18 read 11.2 and 7.3 mV at 130.2 mW, and release 1.1 the same at 130.3 mW, run r16), which leaves 0.9% of the supply for the levels above. Drops add across levels, so the chip's share above the bump sites is budgeted within that rest.
+- The limit of 2.5% drop per rail covers the head's own grid from the bump sites down. The head uses 1.61% of it on VSS and 1.03% on VDD (11.3 and 7.2 mV at 130.3 mW, run r31 on the ECO 2 database, as run r27 read on the ECO 1 database; run r18 read 11.2 and 7.3 mV at 130.2 mW, and release 1.1 the same at 130.3 mW, run r16), which leaves 0.9% of the supply for the levels above. Drops add across levels, so the chip's share above the bump sites is budgeted within that rest.
 - The macros are taken at 3.0 mW for each 256x128 and 1.2 mW for each 128x64, 53.4 mW in all. These are estimates.
 
 Hand-off views
 --------------
 
-``make eco1-views`` builds the views of release 1.2 from the ECO 1 database into ``build/rpn_head_eco1``, and ``make views`` those of release 1.1 from its own database. They are build products and are not kept in the repository.
+``make eco2-views`` builds the views of the 3:2 hand-off, the ECO 2 database, into ``build/rpn_head_eco2``. ``make eco1-views`` and ``make views`` build those of its bases, releases 1.2 and 1.1, which keep the reset status fault of Release notes, Release 2.2, and are not handed off. The views are build products and are not kept in the repository.
 
 =============== ==================================================================
 view            content
@@ -127,7 +129,7 @@ Each Liberty view is written with one corner loaded, because with several corner
 Compact outline
 ---------------
 
-Release 2.0 adds the compact derivative, the release 1.2 head in a square die of 236.14 x 236.25 um (55,789 um2), built by ``make signoff-compact`` into ``build/rpn_head_compact`` with the same views and file names as the 3:2 block (Plan of rpn_head, Compact derivative). Function, registers, clocks, resets, modes, scan and port budgets are those of release 1.2. What differs is given here.
+Release 2.0 adds the compact derivative, the release 1.2 head in a square die of 236.14 x 236.25 um (55,789 um2), built by ``make signoff-compact`` into ``build/rpn_head_compact`` (Plan of rpn_head, Compact derivative). Its hand-off is its ECO 2 database, whose views ``make compact-eco2-views`` builds into ``build/rpn_head_compact_eco2`` with the same file names as the 3:2 block. Function, registers, clocks, resets, modes, scan and port budgets are those of the 3:2 hand-off. What differs is given here.
 
 ============ ================================ ===== ==================================================
 edge         ports                            layer place
@@ -139,7 +141,7 @@ south        ``apb_*``, ``scan_*``,           M5    through the pin space of the
 north        ``clk``                          M5    middle of the edge, die x 118.5 um
 ============ ================================ ===== ==================================================
 
-The bump sites follow the same rule as on the 3:2 die, VDD at x = 25 + 50i and VSS at x = 50 + 50i, both at y = 25 + 50j um from the head's origin, each a 16 um pad. The compact die holds 25 VDD sites (i and j from 0 to 4) and 20 VSS sites (i from 0 to 3, j from 0 to 4). The head uses 1.64% of the 2.5% drop limit on VSS and 1.25% on VDD (11.5 and 8.7 mV at 130.9 mW, run r29, the release 2.1 build; runs r22 and r24 read 1.61% and 1.62%), which leaves 0.86% of the supply for the levels above, against 0.9% on the 3:2 block.
+The bump sites follow the same rule as on the 3:2 die, VDD at x = 25 + 50i and VSS at x = 50 + 50i, both at y = 25 + 50j um from the head's origin, each a 16 um pad. The compact die holds 25 VDD sites (i and j from 0 to 4) and 20 VSS sites (i from 0 to 3, j from 0 to 4). The head uses 1.64% of the 2.5% drop limit on VSS and 1.25% on VDD (11.5 and 8.7 mV at 130.9 mW, run r32, the ECO 2 database, as in run r29 on its base; runs r22 and r24 read 1.61% and 1.62%), which leaves 0.86% of the supply for the levels above, against 0.9% on the 3:2 block.
 
 The top balances against the compact head's own insertion delay, which differs from the 3:2 block's.
 
@@ -150,7 +152,7 @@ SS               242.4 ps     263.1 ps     299.4 ps
 FF               168.5 ps     187.1 ps     222.1 ps
 ================ ============ ============ ============
 
-These are from the clock report of the compact database of the release 2.1 build, run r29 (extracted parasitics, no OCV derates), committed as ``runs/r29_compact_clock_report.txt``. They are about 29 ps (SS) and 26 ps (FF) earlier at the latest sink than the 3:2 block's, so a top that balances the head must use the figures of the outline that it places. The ``apb_pclk`` tree is 55.5 to 57.9 ps at SS and 34.1 to 36.5 ps at FF. The compact build repeats exactly (runs r26, r28 and r29 give the same final DEF), and a top can check the database it receives against ``runs/r28_compact_final_def.sha256`` with ``make check-compact-def``. Release 2.0's compact database (run r24) differs from it in the mirroring of some cells, and its figures by up to 1.5 ps.
+These are from the clock report of the compact ECO 2 database, run r32 (extracted parasitics, no OCV derates), committed as ``runs/r32_compact_eco2_clock_report.txt``; ECO 2 kept the tree, and every figure equals that of its base in run r29. They are about 29 ps (SS) and 26 ps (FF) earlier at the latest sink than the 3:2 block's, so a top that balances the head must use the figures of the outline that it places. The ``apb_pclk`` tree is 55.5 to 57.9 ps at SS and 34.1 to 36.5 ps at FF. The compact build repeats exactly (runs r26, r28, r29 and r30 give the same final DEF), and a top can check the database it receives against ``runs/r32_compact_eco2_final_def.sha256`` with ``make check-compact-eco2-def``, and its base against ``runs/r28_compact_final_def.sha256`` with ``make check-compact-def``. Release 2.0's compact database (run r24) differs from release 2.1's in the mirroring of some cells, and its figures by up to 1.5 ps.
 
 Estimates
 ---------

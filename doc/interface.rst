@@ -169,7 +169,7 @@ A correlation starts when its search region is loaded, its requantization entrie
 Registers
 ---------
 
-The core registers (``CTRL`` to ``ANCHOR 4``) and weight writes are in the core domain. An access to them is carried to ``clk`` by a four-phase request and acknowledge handshake and completes with ``apb_pready`` a few ``apb_pclk`` cycles after its access phase begins, except for a weight write that waits for the weight memory (see Weights). An access to a core register, or a weight write, whose access phase falls while the APB side sees the core in reset (``STATUS`` bit 0 reads 1) completes with ``apb_pslverr`` = 1. ``STATUS`` bit 0 follows the core reset through a synchronizer, so it rises and falls up to three ``apb_pclk`` cycles after the core domain enters and leaves reset. An access that opens while ``STATUS`` bit 0 is 1 waits up to four ``apb_pclk`` cycles for it to fall, and completes normally if it does. ``ID``, ``STATUS``, reads of the weight window and every unused address are answered by the APB side with no wait state. Reads of unused addresses return 0 and writes to them are ignored, and neither fails. Writes to ``ID``, ``STATUS`` and ``CORE`` are ignored. ``apb_prdata`` is 0 with ``apb_pslverr`` = 1. ``CTRL`` reads ``HOLD`` in bit 1 and 0 in bit 0, and a write with ``COMMIT`` = 0 leaves a pending commit pending. While ``apb_pclk`` is in reset, ``apb_pready`` is low.
+The core registers (``CTRL`` to ``ANCHOR 4``) and weight writes are in the core domain. An access to them is carried to ``clk`` by a four-phase request and acknowledge handshake and completes with ``apb_pready`` a few ``apb_pclk`` cycles after its access phase begins, except for a weight write that waits for the weight memory (see Weights). An access to a core register, or a weight write, whose access phase falls while the APB side sees the core in reset (``STATUS`` bit 0 reads 1) completes with ``apb_pslverr`` = 1. ``STATUS`` bit 0 follows the core reset through a synchronizer, so it rises and falls up to three ``apb_pclk`` cycles after the core domain enters and leaves reset. The APB reset does not clear this synchronizer, so bit 0 shows the core's reset state from the first access after an APB reset (1 for a core in reset, 0 for a running core). An access that opens while ``STATUS`` bit 0 is 1 waits up to four ``apb_pclk`` cycles for it to fall, and completes normally if it does. ``ID``, ``STATUS``, reads of the weight window and every unused address are answered by the APB side with no wait state. Reads of unused addresses return 0 and writes to them are ignored, and neither fails. Writes to ``ID``, ``STATUS`` and ``CORE`` are ignored. ``apb_prdata`` is 0 with ``apb_pslverr`` = 1. ``CTRL`` reads ``HOLD`` in bit 1 and 0 in bit 0, and a write with ``COMMIT`` = 0 leaves a pending commit pending. While ``apb_pclk`` is in reset, ``apb_pready`` is low.
 
 Intermediate values of every formula above are exact: the hardware carries enough bits that nothing wraps.
 

@@ -146,7 +146,7 @@ total                                                                     38
 
 The length specified in Interface of rpn_head (Resets) is 64 cycles, which leaves 26 cycles of margin. It still holds with ``apb_pclk`` down to about 55 MHz, or with one more ``apb_pclk`` cycle in the APB state machine (49 cycles).
 
-The APB reset needs the two edges of ``u_apb_reset``, one edge at which the synchronized reset clears ``req``, ``waiting``, ``patience``, the registered response (``ready_q``, ``error_q`` and ``rdata_q``) and the acknowledge synchronizer ``u_ack_sync``, and one more cycle in which the core sees the request fall and drops its acknowledge (at most four ``clk`` cycles, 3.8 ns). The acknowledge synchronizer then reads low once it is released, so the first access after the reset is not completed by the old acknowledge. This gives the four ``apb_pclk`` cycles of the interface.
+The APB reset needs the two edges of ``u_apb_reset``, one edge at which the synchronized reset clears ``req``, ``waiting``, ``patience``, the registered response (``ready_q``, ``error_q`` and ``rdata_q``) and the acknowledge synchronizer ``u_ack_sync``, and one more cycle in which the core sees the request fall and drops its acknowledge (at most four ``clk`` cycles, 3.8 ns). The acknowledge synchronizer then reads low once it is released, so the first access after the reset is not completed by the old acknowledge. This gives the four ``apb_pclk`` cycles of the interface. The APB reset does not clear the in-reset flag's synchronizer ``u_core_reset_sync``, so ``STATUS`` and the first core access after an APB reset see the core's actual reset state.
 
 Scan
 ----
@@ -315,3 +315,16 @@ Tree. The trunk drops from the pin through the clock space to the middle of the 
 Grid. The grid rules are the 3:2 block's. The die holds 25 VDD and 20 VSS bump sites at the 50 um pitch, against 24 of each on the 3:2 die. The logic's power moves to 24.5% less free core, and each VSS pad carries about 20% more current, so we expected about 1.9 to 2.0% of drop (CD-4). Sign-off read 1.61% on VSS and 1.25% on VDD (run r22). The estimate scaled the 3:2 block's worst point by the current a pad carries, and the worst point does not follow that current. Sign-off's point voltages (the VSS and VDD voltage tables of runs r19 and r22) show that on both outlines the worst drop is local: it sits at the pins of a search bank at the west die edge (11.2 mV on the 3:2 die, 10.7 mV on the compact one, the banks at the same distance from the west bump column) or, on the compact die, at a trunk clock buffer in the band (11.3 mV). Such a point reads the current within a few tens of microns and its distance to the nearest pads, and the 50 um pitch keeps that distance. The current a pad carries shows in the spread of the logic instead: the median VSS drop at the logic's M1 pins rose from 1.82 mV to 2.64 mV (45%), while the 99th percentile fell from 7.8 to 7.4 mV. The sources of each outline are a generated file included only by that outline's sign-off configurations.
 
 Result. The compact derivative is signed off (run r22, again in run r24 for release 2.0, and in runs r28 and r29 for release 2.1). In r29 setup is +13.1 ps at SS, hold +3.3 ps at FF, insertion at most 299.4 ps at SS and 222.1 ps at FF, skew 57.0 and 53.6 ps, hold cells 2.61% of cell area and SLVT 16.80% of cells (``runs/r29_compact_clock_report.txt``; r24's report is ``runs/r24_compact_clock_report.txt`` and r22's ``runs/r22_compact_clock_report.txt``). Release 2.0's compact builds differed from the tree stage on, in the mirror orientation of one or two cells that the stage's last step, the mirroring optimization, sets. That step took its candidates in an order that followed the memory addresses of nets; it now runs on a fresh load of the database (run r25), and three clean compact builds of release 2.1 give byte-identical final DEFs (runs r26, r28 and r29).
+
+ECO 2: core reset flag out of the APB reset
+-------------------------------------------
+
+Release 2.2 takes the synchronizer ``u_core_reset_sync``, which carries the core's in-reset flag (``core_in_reset``) to ``apb_pclk`` for ``STATUS`` and the access sequence, out of the APB reset, as ``u_req_sync`` is on the core side. Stages cleared by the APB reset would read as a running core for two ``apb_pclk`` edges after every APB reset, whatever the core does, so a ``STATUS`` poll at power-up could end while the core was still in reset and the write after it fail. Without a reset the stages follow ``core_in_reset``, which the core reset sets, so two ``apb_pclk`` edges after the core enters reset they read 1 whatever the APB side does. An APB reset of minimum length (four ``apb_pclk`` cycles) holds those edges, so at power-up ``STATUS`` is known once ``apb_pready`` is released. Stages reset to 1 instead would read 1 for two edges after an APB reset alone, while the core runs.
+
+The other crossings were checked for the same fault, a flag reset by the other domain's reset to a value that its own domain may not hold. ``u_ack_sync`` is reset by the APB reset to 0, and the acknowledge is 0 by the end of any APB reset, because the APB reset drops the request in its first edge and the core drops the acknowledge within four ``clk`` cycles of that. ``u_req_sync`` is in neither reset. The held bus and the read data are sampled only under the handshake.
+
+RTL. ``rpn_apb_regs`` ties the ``rst_n`` input of ``u_core_reset_sync`` to 1. The change is ``eco/eco2_rtl.patch``, applied after the ECO 1 patches, and the bench's new checks are ``eco/eco2_tb.patch``. The ``apb_reset`` run of the patched bench ends with them: power-up trials with the core reset 64 to 364 ``clk`` cycles long, the resets at their minimum lengths with the write's setup phase 0.02 to 10 ns after the core leaves reset, an APB reset inside a long core reset, and an APB reset alone while the core runs. Every ``STATUS`` read whose value the specification fixes is judged, and every write must complete without ``apb_pslverr`` and read back. The bench already had twelve runs, the most that sign-off takes, so the checks join an existing run instead of a new one.
+
+Gate-level change. In the release 1.2 database and in the compact database each synchronizer stage takes D from a NOR2 of the QN of the stage before (``core_in_reset`` for the first) and the inverted APB reset. ECO 2 moves the NOR2's reset input onto its data net. The gate then inverts QN, as the inverter of the resynthesized patched RTL does, so no cell is added, removed, moved or resized. Three nets are touched: the two data nets, which gain a load, and the buffered net of the inverted APB reset that feeds both gates, which loses those two loads. They are routed again with the method of ECO 1, on M2 to M6.
+
+Frozen layout and targets. The ECO is a metal-only change, so the frozen check holds the base layers (every cell in its place, fill included), ports, pins, pin order, outline and the clock tree to the start, and M7 to M9 with the cuts V6 to V8. The goals are 0 cells added, removed, resized and moved, and 3 nets rerouted. The ECO timing step runs as in ECO 1, and a threshold swap, which it makes only for a hold miss, would fail the resize goal.

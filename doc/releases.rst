@@ -1,7 +1,7 @@
 Release notes
 =============
 
-The head's RTL is frozen at commit a1feab6 (Plan of rpn_head, Size and freeze), and every release builds that RTL, from release 1.2 on with the ECO 1 patches. The planned size is 59,676 standard cells at P = 16, the synthesis of the frozen RTL as sign-off counts it, against the requirements' estimate of about 48,000 cells. P = 12 was built and measured and gave no smaller design (run r12). Releases 1.0 to 1.2 are the 3:2 block. Release 2.0 adds a compact square derivative of the release 1.2 head, and the 3:2 block stays as it was.
+The head's RTL is frozen at commit a1feab6 (Plan of rpn_head, Size and freeze), and every release builds that RTL, from release 1.2 on with the ECO 1 patches and from release 2.2 on with the ECO 2 patches too. The planned size is 59,676 standard cells at P = 16, the synthesis of the frozen RTL as sign-off counts it, against the requirements' estimate of about 48,000 cells. P = 12 was built and measured and gave no smaller design (run r12). Releases 1.0 to 1.2 are the 3:2 block. Release 2.0 adds a compact square derivative of the release 1.2 head, and the 3:2 block stays as it was.
 
 Release 1.0
 -----------
@@ -163,4 +163,45 @@ Left open
 - The ECO bench aims at the first cycle of a phase at P = 16, at the specified clock periods and with one seed only. It still does not judge the 14 edge reads of release 2.0, and the 11-cycle term of the bias-load bound is still not exercised.
 - The compact checkpoints from global routing on differ by 428 to 436 bytes between runs r26 and r28, while the DEFs written from them are byte-identical. What differs inside them was not read, so a build is compared by its DEF, not its checkpoints.
 - ECO 1's 10 router markers on release clock wiring, as in release 1.2.
+- The two mutant survivors, the cell count over the estimate, and the estimates, as in release 1.0.
+
+Release 2.2
+-----------
+
+Changes
+~~~~~~~
+
+Release 2.2 mends a fault that every earlier release has. The synchronizer that carries the core's in-reset flag to ``apb_pclk`` was cleared by the APB reset, and its cleared value reads as a running core. For two ``apb_pclk`` edges after every APB reset, ``STATUS`` read 0 and a core access was started whatever the core did. At power-up, where both resets are applied together and the core reset can outlast the APB reset, the first ``STATUS`` read returned 0 and software that acted on it lost its first configuration write (``apb_pslverr`` = 1, nothing written). With both resets at their minimum lengths, a write could complete with ``apb_pslverr`` = 1 and still take effect. **Releases 1.0 to 2.1 have this fault and are not to be handed off.** Release 1.1, release 1.2 and the compact database of release 2.1 stay buildable and signed off as the bases of the ECOs, and ``make signoff`` still rebuilds release 1.1 byte for byte.
+
+- ECO 2 takes the synchronizer out of the APB reset, as the core's request synchronizer already was (Plan of rpn_head, ECO 2). The RTL and bench changes are ``eco/eco2_rtl.patch`` and ``eco/eco2_tb.patch``, applied after the ECO 1 patches.
+- The change is made by metal alone on both hand-offs, the ECO 1 database of the 3:2 block and the compact database: the reset input of each stage's NOR2 moves onto its data net. No cell is added, removed, moved or resized, and 3 nets are routed again on M2 to M6.
+- The ``apb_reset`` run of the bench ends with the reset status checks: 24 power-up trials with the core reset 64 to 364 ``clk`` cycles long, 64 trials of both resets at their minimum lengths (``rst_n`` 0 or 1 ``clk`` cycles after ``apb_presetn``, the write 0.02 to 10 ns after the core leaves reset, six trials for each lag in the window of 0.3 to 0.6 ns), six APB resets inside a 400-cycle core reset, and four APB resets alone. It fails on the release 2.1 RTL and on a synchronizer reset to 1.
+- The ECO rules are one set (``flow/eco.mk``), which ECO 1 runs with its own variables and ECO 2 in a make of its own for each hand-off (``flow/eco2.mk``). ECO 1's patches are renamed ``eco/eco1_rtl.patch`` and ``eco/eco1_tb.patch``, and its route and check scripts serve both ECOs (``flow/eco_route.py``, ``flow/eco_check.py``). Under these rules the ECO 1 database is byte-identical to the one that the release 2.1 rules build.
+- Each ECO database is held to the sha256 of its final DEF (``make check-eco1-def``, ``check-eco2-def``, ``check-compact-eco2-def``).
+- ``make signoff`` adds the ECO 2 sign-off, and ``make signoff-compact`` signs off the compact database and then its ECO 2. CI runs the function checks on the copy with both ECOs' patches.
+- The interface and the plan state what the APB reset clears and that ``STATUS`` shows the core's state from the first access after it (Interface of rpn_head, Registers; Plan of rpn_head, Minimum lengths), together with the rules that a reader had to guess at before (the output buffer's capacity, unused register bits, weight writes that never wait, the clock range, the drop count's timing, the tables' quotients and the commit's staged set).
+
+.. image:: ../runs/r32_compact_eco2_routed.png
+   :alt: Cells of the compact ECO 2 database, run r32, filler cells left out
+
+The compact hand-off of run r32, filler cells left out. ECO 2 moves no cell, so the 3:2 hand-off gives the picture of release 1.2 (``runs/r17_eco1_routed.png``).
+
+Sign-off
+~~~~~~~~
+
+Run r30 rebuilt the bases at commit 74d891d from an empty build folder on a replaced machine: release 1.1's final DEF equals run r16's, and the compact final DEF equals runs r26, r28 and r29's. The ECO 1 database was built first under the rules of release 2.1 and then again under those of release 2.2, with byte-identical results. Runs r31 and r32 made ECO 2 on the two databases and signed each off at commit 3e03c15, one after the other with nothing else on the machine (Record of run r31):
+
+- ``signoff/rpn_head_eco2.toml``: ``SIGNOFF PASS rpn_head_eco2: 30 passed`` (run r31).
+- ``signoff/rpn_head_compact_eco2.toml``: ``SIGNOFF PASS rpn_head_compact_eco2: 30 passed`` (run r32).
+
+In both, the frozen check holds ports, pins, pin order, outline, clock tree, placement, base layers and the layers V6 to M9 to the start (13 of 13), the change figures are 0 cells added, removed, resized and moved and 3 nets rerouted, and the bench fails on all five planted faults (the synchronizer back on the APB reset, one reset to 1, and the three of ``CORE`` bit 2). The ``rtl`` check proves 8,918 registers and equivalence holds against the resynthesized RTL with both ECOs. The project's checks pass on both databases: clock report 19 of 19 targets, scan shift on 8 chains of 1,111 flops, four-state reset on the RTL with both ECOs, its synthesis and the ECO 2 netlist, and the floorplan check. Every timing, clock, power and drop figure lies within 0.1 ps or 0.1% of its base's, because the changed nets belong to the APB domain at 10 ns (worst setup at SS +13.1 ps on the compact database, 13.138 against 13.104 ps in run r29).
+
+The base configurations were not signed off again. Their databases are byte-identical to those of runs r27 (release 1.1) and r29 (compact), and the ECO 1 database is built by the code of run r27.
+
+Left open
+~~~~~~~~~
+
+- The reset status checks cover ``rst_n`` falling 0 or 1 ``clk`` cycles after ``apb_presetn``, not before it. Only the four trials of an APB reset alone catch a synchronizer reset to 1. The minimum-length trials judge the write, not ``STATUS``. About a quarter of the ``STATUS`` reads fall where the specification allows either value and are not judged. On the release 2.1 RTL the bench stops at its error limit within the power-up trials, so its log shows only those failures (the other parts failed when the limit was raised in a scratch build).
+- The ``rtl`` check's dependence on machine load, as in release 2.0, and the ECO bench's blind spots around the edges of a pointwise phase, as in release 2.1.
+- ECO 1's 10 router markers on release clock wiring, as in release 1.2. ECO 2's route check counts 4 markers on untouched nets near its nets on each outline, none naming a touched net, and sign-off finds 0 routing violations.
 - The two mutant survivors, the cell count over the estimate, and the estimates, as in release 1.0.

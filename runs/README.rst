@@ -277,3 +277,30 @@ Each row is one run of the flow on the full design. Setup and hold are worst sla
      - 0 judged
      - 8,936
      - ``r29_compact_release.rst``, ``r29_compact_clock_report.txt``
+   * - r30
+     - the bases from an empty build folder on a replaced machine, commit 74d891d: release 1.1 and compact final DEFs equal r16's and r28's; ECO 1 under the release 2.1 rules and again under the shared ECO rules of 3838047, byte-identical
+     - +8.6 (flow, SS, ECO 1 final)
+     - 0
+     - not judged
+     - 0
+     - 0 routing violations, deck not run
+     - 8,864 (ECO 1), 8,936 (compact)
+     - ``r31_eco2_release.rst``, ``r30_eco1_final_def.sha256``
+   * - r31
+     - ECO 2 on the ECO 1 database (3:2 hand-off of release 2.2), metal only, 3 nets: SIGNOFF PASS ``rpn_head_eco2`` (30) at 3e03c15, the five planted faults caught; project checks pass
+     - +22.7 (sign-off, SS)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 8,864
+     - ``r31_eco2_release.rst``, ``r31_eco2_clock_report.txt``, ``r31_eco2_final_def.sha256``
+   * - r32
+     - ECO 2 on the compact database (compact hand-off of release 2.2), metal only, 3 nets: SIGNOFF PASS ``rpn_head_compact_eco2`` (30) at 3e03c15, the five planted faults caught; project checks pass
+     - +13.1 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0 judged
+     - 8,936
+     - ``r31_eco2_release.rst``, ``r32_compact_eco2_clock_report.txt``, ``r32_compact_eco2_final_def.sha256``

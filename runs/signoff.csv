@@ -31,6 +31,22 @@ rpn_head_compact,setup_slack_ns,0.013104
 rpn_head_compact,synth_cells,59961
 rpn_head_compact,timed_endpoints,40774
 rpn_head_compact,wire_length_um,507519
+rpn_head_compact_eco2,bench_map_cycles,63580
+rpn_head_compact_eco2,bench_pointwise_macs,16
+rpn_head_compact_eco2,cell_area_um2,8936.01
+rpn_head_compact_eco2,core_area_um2,53766.5
+rpn_head_compact_eco2,die_area_um2,55788.5
+rpn_head_compact_eco2,excepted_endpoints,218
+rpn_head_compact_eco2,exceptions,7
+rpn_head_compact_eco2,hold_slack_ns,0.003319
+rpn_head_compact_eco2,map_cycles_over_plan,0
+rpn_head_compact_eco2,max_delays_ns,10.943
+rpn_head_compact_eco2,period_ns,0.943
+rpn_head_compact_eco2,power_mw,130.905
+rpn_head_compact_eco2,setup_slack_ns,0.013138
+rpn_head_compact_eco2,synth_cells,60073
+rpn_head_compact_eco2,timed_endpoints,40774
+rpn_head_compact_eco2,wire_length_um,507518
 rpn_head_eco1,bench_map_cycles,63580
 rpn_head_eco1,bench_pointwise_macs,16
 rpn_head_eco1,cell_area_um2,8863.81
@@ -47,3 +63,19 @@ rpn_head_eco1,setup_slack_ns,0.022741
 rpn_head_eco1,synth_cells,59961
 rpn_head_eco1,timed_endpoints,40774
 rpn_head_eco1,wire_length_um,505611
+rpn_head_eco2,bench_map_cycles,63580
+rpn_head_eco2,bench_pointwise_macs,16
+rpn_head_eco2,cell_area_um2,8863.81
+rpn_head_eco2,core_area_um2,60822.4
+rpn_head_eco2,die_area_um2,63015.7
+rpn_head_eco2,excepted_endpoints,218
+rpn_head_eco2,exceptions,7
+rpn_head_eco2,hold_slack_ns,0.002837
+rpn_head_eco2,map_cycles_over_plan,0
+rpn_head_eco2,max_delays_ns,10.943
+rpn_head_eco2,period_ns,0.943
+rpn_head_eco2,power_mw,130.344
+rpn_head_eco2,setup_slack_ns,0.022741
+rpn_head_eco2,synth_cells,60073
+rpn_head_eco2,timed_endpoints,40774
+rpn_head_eco2,wire_length_um,505606
