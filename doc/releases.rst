@@ -196,7 +196,7 @@ Run r30 rebuilt the bases at commit 74d891d from an empty build folder on a repl
 
 In both, the frozen check holds ports, pins, pin order, outline, clock tree, placement, base layers and the layers V6 to M9 to the start (13 of 13), the change figures are 0 cells added, removed, resized and moved and 3 nets rerouted, and the bench fails on all five planted faults (the synchronizer back on the APB reset, one reset to 1, and the three of ``CORE`` bit 2). The ``rtl`` check proves 8,918 registers and equivalence holds against the resynthesized RTL with both ECOs. The project's checks pass on both databases: clock report 19 of 19 targets, scan shift on 8 chains of 1,111 flops, four-state reset on the RTL with both ECOs, its synthesis and the ECO 2 netlist, and the floorplan check. Every timing, clock, power and drop figure lies within 0.1 ps or 0.1% of its base's, because the changed nets belong to the APB domain at 10 ns (worst setup at SS +13.1 ps on the compact database, 13.138 against 13.104 ps in run r29).
 
-The base configurations were not signed off again. Their databases are byte-identical to those of runs r27 (release 1.1) and r29 (compact), and the ECO 1 database is built by the code of run r27.
+The ECO 1 database of run r30, the start of the 3:2 ECO, was then signed off alone at commit fbd5e65: ``SIGNOFF PASS rpn_head_eco1: 31 passed``, the record check meeting all 18 figures of run r27. The release 1.1 and compact configurations were not signed off again, and their final DEFs are byte-identical to those of runs r27 and r29.
 
 Left open
 ~~~~~~~~~

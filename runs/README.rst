@@ -278,7 +278,7 @@ Each row is one run of the flow on the full design. Setup and hold are worst sla
      - 8,936
      - ``r29_compact_release.rst``, ``r29_compact_clock_report.txt``
    * - r30
-     - the bases from an empty build folder on a replaced machine, commit 74d891d: release 1.1 and compact final DEFs equal r16's and r28's; ECO 1 under the release 2.1 rules and again under the shared ECO rules of 3838047, byte-identical
+     - the bases from an empty build folder on a replaced machine, commit 74d891d: release 1.1 and compact final DEFs equal r16's and r28's; ECO 1 under the release 2.1 rules and again under the shared ECO rules of 3838047, byte-identical, and SIGNOFF PASS ``rpn_head_eco1`` (31, record 18 of 18) at fbd5e65
      - +8.6 (flow, SS, ECO 1 final)
      - 0
      - not judged

@@ -67,6 +67,10 @@ Recorded setup at SS on the compact database is 13.138 ps against 13.104 ps in r
 
 Neither make reran a stage before its sign-off, so both databases are what the rules of 3e03c15 build (the ECO 2 stages had run from the same files before they were committed). The recording runs added 16 rows for each configuration to ``runs/signoff.csv``. The project's checks pass on both: clock report 19 of 19 targets (``runs/r31_eco2_clock_report.txt`` and ``runs/r32_compact_eco2_clock_report.txt``, whose differences from runs r27's and r29's are given above), scan shift on 8 chains of 1,111 flops with 0 mismatches, four-state reset (``XPROP PASS`` on the RTL with both ECOs, its synthesis and the ECO 2 netlist) and the floorplan check on ``12_eco.odb``.
 
-Not run: the sign-offs of the bases (``rpn_head``, ``rpn_head_eco1``, ``rpn_head_compact``). Their databases are byte-identical to runs r27's and r29's (the ECO 1 database by the code of r27 and the checks above).
+After both ECO 2 sign-offs and a CI run, the ECO 1 database of r30 was signed off alone at commit fbd5e65 (``signoff run signoff/rpn_head_eco1.toml``, without recording), 34 minutes::
+
+    SIGNOFF PASS rpn_head_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its record check met all 18 figures of run r27. Not run: the sign-offs of ``rpn_head`` and ``rpn_head_compact``, whose final DEFs are byte-identical to runs r27's and r29's.
 
 Pictures. The picture drawn from the 3:2 ECO 2 checkpoint is byte-identical to ``r17_eco1_routed.png``, since it draws cells and ECO 2 moves none, so it is not committed again. The compact one is ``r32_compact_eco2_routed.png``, the cells of the release 2.1 build; release 2.0's ``r24_compact_routed.png`` differs from it in the mirroring of some cells.

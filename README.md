@@ -12,11 +12,11 @@ The 3:2 hand-off (release 2.2): the ECO 1 database of runs r17 and r18, which pl
 |---|---|---|---|
 | `rpn_head_eco2`, the 3:2 hand-off (release 2.2, ECO 2 on the ECO 1 database) | `SIGNOFF PASS rpn_head_eco2: 30 passed` | [r31](runs/r31_eco2_release.rst) | 3e03c15 |
 | `rpn_head_compact_eco2`, the compact hand-off (release 2.2, ECO 2 on the compact database) | `SIGNOFF PASS rpn_head_compact_eco2: 30 passed` | [r32](runs/r31_eco2_release.rst) | 3e03c15 |
-| `rpn_head_eco1`, the release 1.2 database (base of ECO 2, not to be handed off) | `SIGNOFF PASS rpn_head_eco1: 30 passed` | [r27](runs/r27_release_signoff.rst) | c4dc702 (release 2.1) |
+| `rpn_head_eco1`, the release 1.2 database (base of ECO 2, not to be handed off) | `SIGNOFF PASS rpn_head_eco1: 31 passed`, the record check meeting all 18 figures of run r27 | [r30](runs/r31_eco2_release.rst) (r27: 30 passed) | fbd5e65 |
 | `rpn_head`, the release 1.1 database (base of ECO 1, not to be handed off) | `SIGNOFF PASS rpn_head: 28 passed` | [r27](runs/r27_release_signoff.rst) | c4dc702 (release 2.1) |
 | `rpn_head_compact`, the compact database of release 2.1 (base of its ECO 2, not to be handed off) | `SIGNOFF PASS rpn_head_compact: 28 passed`, and `lock` run alone passes | [r29](runs/r29_compact_release.rst) (r28: 29 passed, `lock` among them) | c4dc702 (release 2.1) |
 
-The three bases were not signed off again in release 2.2. Run r30 rebuilt them from an empty build folder: the release 1.1 and compact final DEFs equal those of runs r16 and r28, and the ECO 1 database built under the ECO rules of release 2.1 and again under those of release 2.2 came out byte-identical. The verdicts of earlier releases are in the Release notes.
+Run r30 rebuilt the three bases from an empty build folder: the release 1.1 and compact final DEFs equal those of runs r16 and r28, and the ECO 1 database built under the ECO rules of release 2.1 and again under those of release 2.2 came out byte-identical. Of the bases, only the ECO 1 database was signed off again in release 2.2. The verdicts of earlier releases are in the Release notes.
 
 ## Targets and results
 
@@ -81,7 +81,7 @@ The project needs the installed `signoff` command, whose SIGNOFF PASS is the onl
 
 | command | what it does | what it takes |
 |---|---|---|
-| `make ci` | the test command: the model check, `signoff run --only lock,design,bench` on the design and `--only lock,design,bench,coverage,mutants` on the copy with both ECOs' patches, the 3:2 flow through placement, the floorplan check with its failing inputs (wrong settings, and a floorplan built from 3:2 settings at 55%), `signoff run --early` on the placed database and the power-source check with its failing input, then the compact flow through the grid, its floorplan check with two failing inputs (wrong settings, a weight pair at the east end of the band), `signoff run --early` on the grid database and its power-source check with a moved point and against the 3:2 sources | 15 to 31 minutes: 919 s for commit c4dc702 in a fresh clone with a compact build beside it, and 1,787 s and 1,860 s for commits 574ef26 and bc01feb (the same code) alone on the slower replaced machine of run r29 |
+| `make ci` | the test command: the model check, `signoff run --only lock,design,bench` on the design and `--only lock,design,bench,coverage,mutants` on the copy with both ECOs' patches, the 3:2 flow through placement, the floorplan check with its failing inputs (wrong settings, and a floorplan built from 3:2 settings at 55%), `signoff run --early` on the placed database and the power-source check with its failing input, then the compact flow through the grid, its floorplan check with two failing inputs (wrong settings, a weight pair at the east end of the band), `signoff run --early` on the grid database and its power-source check with a moved point and against the 3:2 sources | 15 to 31 minutes: 1,254 s for commit 3e03c15 in a fresh clone with an empty HOME (20 steps passed, two layout pictures drawn beside its first three minutes), 919 s for commit c4dc702, and 1,787 s and 1,860 s for commits 574ef26 and bc01feb on the slower machine of run r29 |
 | `make place` | synthesis, floorplan, grid, scan swap, global placement, stitching and placement with repair | synthesis 41 s, placement 292 s (run r27) |
 | `make gds` | the tree, global and detailed routing, fill, the ECO stage, the final database and the GDS | tree 256 s, global route 229 s, detailed route 1,323 s and up to 30 GB (run r27) |
 | `make views`, `make checks` | the views of the release 1.1 database, then the clock report, scan shift and four-state reset simulations | the checks about 3 minutes (run r16) |
